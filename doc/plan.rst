@@ -1,0 +1,312 @@
+Chador-DIF specification
+========================
+
+Chador-DIF is the digital IF receiver of the radio SoC. It takes real 12-bit samples from the IF ADC at 80 MS/s and delivers complex 16+16-bit baseband samples to the demodulator. A numerically controlled oscillator mixes the samples to baseband and a fifth-order CIC filter decimates by 8. The 10 MS/s stream is then corrected for IQ imbalance, cleaned of up to eight narrowband spurs by a bank of tracking notches, and filtered and decimated further by a three-stage FIR engine on six multiply-accumulate lanes. Three AGC loops set the 7-bit VGA gain word for the analog front end and a digital gain on the output. A host reaches the registers, the spur table and the coefficient banks through a 32-bit AHB-Lite slave on its own clock.
+
+The block is one level, ``chador_dif``, implemented flat in sky130hd with seven SRAM macros. This document defines the function exactly, so that the reference model in ``model/`` and the testbench can be written from it. The ports, registers and memory map are defined in :doc:`interface`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Sample timing
+-------------
+
+Every unit except the AHB slave runs on ``clk_core`` at 80 MHz, one ADC sample per cycle.
+
+Samples are numbered from the release of the core reset. The first rising edge of ``clk_core`` at which ``rst_core_n`` is sampled high is edge 1. The reset synchronizer releases the core after edge 2, and sample *n* is the value of ``adc_data`` at edge *n* + 3. ``adc_data`` is a two's complement number.
+
+The datapath runs while the ``enable`` bit of ``CTRL`` is set. A *restart* happens when ``enable`` changes from 0 to 1, and when the profile changes while ``enable`` stays 1. The first sample processed after a restart is sample *R*, which ``RUN_STAMP`` reports. Every unit counts from *R*: the mixer's phase, the CIC's decimation groups, the IQ windows, the notch rounds, the FIR schedule and the AGC windows. Relative sample indices *i* = *n* − *R* are used below.
+
+A change of ``CTRL`` can be timed. A write to ``EVENT_CTRL`` stages a value that is applied as a write to ``CTRL`` with sample ``EVENT_TIME`` as the first sample under the new value. An untimed write to ``CTRL`` applies at a sample that depends on the clock-domain crossing, and ``RUN_STAMP`` then tells which one it was.
+
+NCO mixer
+---------
+
+The phase of relative sample *i* is φ = *i* · ``NCO_FREQ`` mod 2\ :sup:`32`. Its top ten bits *a* = φ[31:22] address a quarter-wave table of 256 entries, ``Q[k] = round(8191 · sin(2π(k + 0.5)/1024))``. The half-step offset keeps the table symmetric, so no entry is zero and the largest is 8191.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a[9:8]
+     - sin(a)
+   * - 0
+     - Q[a[7:0]]
+   * - 1
+     - Q[255 − a[7:0]]
+   * - 2
+     - −Q[a[7:0]]
+   * - 3
+     - −Q[255 − a[7:0]]
+
+The cosine is cos(a) = sin((a + 256) mod 1024). With *x* the ADC sample, the mixer gives
+
+| I = (x · cos(a) + 512) >> 10
+| Q = (−x · sin(a) + 512) >> 10
+
+where >> is an arithmetic shift (floor). The products are at most 26 bits, and both results lie within ±16383, so they fit 16 bits without saturation.
+
+CIC decimator
+-------------
+
+The CIC filter has five stages, a decimation of 8 and a differential delay of 1, for I and Q alike. Its gain is 8\ :sup:`5` = 2\ :sup:`15`, so the normalization is an exact shift. Output *k* is defined by the filter's impulse response *h*, the 36 coefficients of (1 + z\ :sup:`−1` + … + z\ :sup:`−7`)\ :sup:`5`:
+
+| acc[k] = Σ\ :sub:`j=0..35` h[j] · u[8k + 7 − j]
+| out[k] = (acc[k] + 2\ :sup:`14`) >> 15
+
+*u* is the mixer output, with u[i] = 0 for *i* < 0. Output *k* is formed when relative sample 8*k* + 7 arrives, so the decimation groups are aligned to the restart. The bit growth is 15 bits, so the integrators and combs are 31 bits wide and wrap modulo 2\ :sup:`31`, which gives the exact sum because |acc| < 2\ :sup:`29`. The output lies within ±16383.
+
+IQ estimator and corrector
+--------------------------
+
+The corrector takes the CIC output *x* and forms
+
+| z_I = x_I
+| z_Q = sat16((g · x_Q + p · x_I + 2\ :sup:`13`) >> 14)
+
+with *g* and *p* in signed Q2.14 (16384 is 1.0). sat16 clamps to −32768..32767. At a restart *g* and *p* are loaded from ``IQ_INIT``.
+
+The estimator sums over windows of W = 2\ :sup:`V` post-CIC samples, with V = 5 + ``IQ_CFG.window``. Window *j* holds the post-CIC samples *jW* to *jW* + W − 1, counted from the restart. With
+
+| A = Σ z_I², B = Σ z_Q², C = Σ z_I · z_Q
+
+over the window, and ``iq_track`` set, the end of window *j* updates
+
+| g ← sat16(g + ((A − B) >> (V + 17 + μ)))
+| p ← sat16(p − (C >> (V + 16 + μ)))
+
+with μ = ``IQ_CFG.step``. The new values are used from post-CIC sample (*j* + 1)·W + 2 onward. The two samples before that are corrected with the old values and still count in window *j* + 1. With ``iq_track`` clear, *g* and *p* keep their values. ``IQ_STATE`` reads them.
+
+Notch bank
+----------
+
+The bank has eight first-order complex notches in cascade. Notch *k* (0 to 7) takes the output of notch *k* − 1, notch 0 takes the corrector output, and notch 7 feeds the FIR engine. Each notch has the transfer function
+
+| H(z) = (1 − c z\ :sup:`−1`) / (1 − r c z\ :sup:`−1`), c = e\ :sup:`jω`, r = 1 − 2\ :sup:`−K`
+
+and is computed as y[n] = x[n] − c · (x[n−1] − r · y[n−1]), which needs one complex multiplication.
+
+Notch state
+~~~~~~~~~~~
+
+Each notch holds its frequency word ω (16 bits, a fraction of the sample rate, so 65536 is a full turn), its pole shift *K* (4 bits), a valid bit, its last input x1 (16-bit complex) and its last state y1 (17-bit complex, with one guard bit).
+
+Section arithmetic
+~~~~~~~~~~~~~~~~~~
+
+For input *x* (16-bit complex) the section computes, component by component where not stated:
+
+#. C = cos(ω[15:6]) and S = sin(ω[15:6]) from the mixer's table, each within ±8191.
+#. ry = y1 − (y1 >> K)
+#. d = x1 − ry (18 bits)
+#. v_r = (C · d_r − S · d_i + 2\ :sup:`12`) >> 13 and v_i = (C · d_i + S · d_r + 2\ :sup:`12`) >> 13 (19 bits)
+#. y = x − v (20 bits)
+#. out = sat16(y), and the state becomes x1 ← x, y1 ← sat17(y), with sat17 clamping to −65536..65535.
+
+With ``notch_track`` set, the frequency follows a least-mean-squares step that reduces |y|²:
+
+| e = y1'_r · v_i − y1'_i · v_r
+| ω ← (ω − (e >> (16 + μ))) mod 2\ :sup:`16`
+
+where y1' is the new state sat17(y) and μ = ``NOTCH_CFG.step``. A notch whose valid bit is clear, and every notch while ``notch_on`` is clear, passes its input unchanged (out = x) with the same latency and keeps its state.
+
+Wavefront schedule
+~~~~~~~~~~~~~~~~~~
+
+One pipelined datapath serves all eight notches. In round *r*, eight cycles long, notch *k* processes post-CIC sample *r* − *k*, so the output of notch *k* in round *r* is the input of notch *k* + 1 in round *r* + 1, and the state of notch *k* is needed again exactly one round later. The datapath can therefore be pipelined to eight stages. The bank's latency is eight rounds plus the pipeline.
+
+Seeding
+~~~~~~~
+
+The spur table holds 32 channel plans of eight words. Word 8·P + *k* seeds notch *k* of plan P:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31
+     - valid
+   * - 19:16
+     - K
+   * - 15:0
+     - ω
+
+At a restart every notch is seeded from the plan in ``CTRL.plan``, with x1 = y1 = 0, before it processes post-CIC sample 0. A change of ``CTRL.plan`` that applies at sample *S* while ``enable`` is set seeds the notches again in round *r*\ :sub:`0` = ⌊(*S* − *R*)/8⌋ + 3: notch *k* processes post-CIC sample *r*\ :sub:`0` − *k* with the new seed and cleared x1 and y1. The seed enters through a multiplexer ahead of the first pipeline stage, in the notch's own slot, so the write-back of the pipeline cannot overwrite it.
+
+A plan with fewer than eight spurs clears the valid bit of its unused words. Those notches then pass samples unchanged, which keeps a notch with ω = 0 from cutting the wanted signal at DC.
+
+FIR engine
+----------
+
+The engine runs three decimating FIR stages, one on each lane pair. Pair *p* runs stage *p* + 1, so samples pass from pair to pair from west to east. Each pair owns one coefficient bank and one history bank and has two lanes. A lane multiplies a complex sample by a real 16-bit coefficient and accumulates I and Q in 40 bits. The sizing parameter ``LANES`` is 6.
+
+Stage function
+~~~~~~~~~~~~~~
+
+Stage *k* has a decimation D (1 to 8), a length N (1 to 128) and an output shift (0 to 31), from the active profile. Its input *x* is numbered from 0 at the first sample that the stage receives after a restart. The stage computes its outputs in pairs. Pair *j* reads the window of N + D samples that ends with input 2D(*j* + 1) − 1, oldest first, together with the words base to base + N + D − 1 of the pair's coefficient bank, where base = 128 · profile. For window sample *w* (0 to N + D − 1), the low half of word *w* is lane a's coefficient and the high half is lane b's:
+
+| acc_a = Σ\ :sub:`w` word[w][15:0] · x[s + w]
+| acc_b = Σ\ :sub:`w` word[w][31:16] · x[s + w]
+| s = 2D(*j* + 1) − N − D
+
+for I and Q alike, with the halves taken as signed. Lane a gives output 2*j* and lane b output 2*j* + 1:
+
+| y = sat16((acc + 2\ :sup:`shift−1`) >> shift), or sat16(acc) when shift is 0
+
+For a filter h[0..N−1], in which y[m] = Σ h[i] · x[D(m + 1) − 1 − i], the words are stored in read order, so the oldest sample meets h[N − 1]:
+
+| word[w][15:0] = h[N − 1 − w] for w < N, else 0
+| word[w][31:16] = h[N − 1 − w + D] for w ≥ D, else 0
+
+Lane a's coefficients thus end with D zeros and lane b's begin with D zeros.
+
+Start and output order
+~~~~~~~~~~~~~~~~~~~~~~
+
+A stage emits no output whose window reaches before its input 0. The first pair emitted is *j*\ :sub:`0` = max(0, ⌈(N − D)/(2D)⌉), and the emitted outputs, from 2\ *j*\ :sub:`0` on and in order, are the inputs 0, 1, 2 … of the next stage. The engine's output is the output of stage 3.
+
+Lane b's result is held for one output period before it leaves the pair, so the outputs of a stage are evenly spaced, D·P cycles apart, and each leaves at the same delay after its newest input sample. The latency from ``adc_data`` to ``bb_i`` and ``bb_q`` is therefore one constant for each profile.
+
+Profile rule
+~~~~~~~~~~~~
+
+Stage *k* receives an input every P\ :sub:`k` cycles, with P\ :sub:`1` = 8 and P\ :sub:`k+1` = D\ :sub:`k` · P\ :sub:`k`. An output pair is due every T\ :sub:`k` = 2 · D\ :sub:`k` · P\ :sub:`k` cycles, and the pair reads one window word a cycle. A profile is valid when every stage has
+
+| 1 ≤ D ≤ 8, 1 ≤ N, N + D ≤ min(T, 128)
+
+A write that would enable the engine with an invalid profile, or select one while it is enabled, is refused (see :doc:`interface`).
+
+Throughput
+~~~~~~~~~~
+
+A pair whose window fills T\ :sub:`k` does 2 · T\ :sub:`k` lane products per output pair, which is 16 products per post-CIC sample. The profile D = 2, 2, 2 with N = 30, 62, 126 fills all three windows and gives 48 lane products per post-CIC sample, at one output every 64 cycles (1.25 MS/s).
+
+History bank
+~~~~~~~~~~~~
+
+Each history bank is a circular buffer of 256 complex samples (I in bits 15:0, Q in bits 31:16). Port 0 writes each new input sample of the stage and port 1 reads the window. The schedule never reads the word that is written in the same cycle.
+
+AGC
+---
+
+Three loops share one logarithm format. For a power sum S ≥ 1, with e = ⌊log2 S⌋,
+
+| L(S) = 8e + ⌊8S / 2\ :sup:`e`⌋ − 8
+
+and L(0) = 0. L is in eighths of an octave of power (0.376 dB). Each loop measures the power of a window of 2\ :sup:`W` samples, forms P = L(S) − 8W, compares it with its target and applies
+
+| error = target − P
+| step = (error · 64) >> G
+
+where G is the loop's gain shift. The error is positive when the power is below the target, so a positive step raises the gain. Loop gains are powers of two, so the scaling is a shift.
+
+Fast AGC and VGA word
+~~~~~~~~~~~~~~~~~~~~~
+
+The fast loop squares each raw ADC sample and sums windows of 2\ :sup:`W` samples (W = ``AGC_FAST.window``, 2 to 12), window *j* holding relative samples *j*·2\ :sup:`W` to (*j* + 1)·2\ :sup:`W` − 1. The VGA accumulator A has 7 integer and 6 fraction bits. Each step is applied as A ← clamp(A + step, 0, 8191), and ``vga_gain`` = A[12:6]. At a restart A is loaded with ``AGC_CTRL.vga_init`` · 64. While the datapath is stopped ``vga_gain`` holds.
+
+The pipeline has six registers: input, square, window sum, logarithm, scaled error and the saturated accumulator, whose integer part drives ``vga_gain`` directly. When the last sample of a window is captured at edge *c*, the new gain word is on ``vga_gain`` after edge *c* + 5, which is 6 cycles from the cycle in which that sample stood on ``adc_data``. This leaves two cycles of the limit of 8.
+
+Slow AGC
+~~~~~~~~
+
+The slow loop measures I² + Q² of the engine's output, before the digital gain, over windows of 2\ :sup:`W` outputs (W = ``AGC_SLOW.window``, 0 to 8) counted from the first output after a restart, and steps the same accumulator A. When a fast and a slow step land in the same cycle, ``AGC_CTRL.order`` sets which is applied first (0: fast first), each with its own clamp.
+
+Digital gain
+~~~~~~~~~~~~
+
+The digital gain is held as an accumulator A\ :sub:`d` with 6 integer and 6 fraction bits. With G = A\ :sub:`d`\ [11:6], the gain is 2\ :sup:`(G − 16)/8`, from 0.25 to 58.7:
+
+| out = sat16((y · M[G mod 8] · 2\ :sup:`⌊G/8⌋` + 2\ :sup:`13`) >> 14)
+| M = 4096, 4467, 4871, 5312, 5793, 6317, 6889, 7512
+
+At a restart A\ :sub:`d` is loaded with the profile's ``dgain_init`` · 64. The digital-gain loop measures I² + Q² of *out* over windows of 2\ :sup:`W` outputs (W = ``AGC_DGAIN.window``, 0 to 8) and applies A\ :sub:`d` ← clamp(A\ :sub:`d` + step, 0, 4095). The new gain applies from the second output after the window's last one.
+
+Each loop runs only while its enable bit in ``CTRL`` is set, and uses valid samples only.
+
+Output
+~~~~~~
+
+``bb_i`` and ``bb_q`` carry *out*, and ``bb_valid`` is high for one cycle with each new sample. Between samples the data hold.
+
+Memories
+--------
+
+All seven SRAMs are 1RW+1R macros of the installed kit, clocked by ``clk_core`` on both ports, behind the wrappers ``sram_512x32`` and ``sram_256x32``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Macro
+     - Count
+     - Port 0 (RW)
+     - Port 1 (R)
+   * - Coefficient bank, one per pair
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 3
+     - host writes and reads
+     - engine reads
+   * - History bank, one per pair
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 3
+     - new input samples
+     - engine reads
+   * - Spur table
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 1
+     - host writes and reads
+     - notch seeding
+
+The macros register their inputs on the rising edge and drive read data after the falling edge, so a read has half a cycle to its capture register. Their Liberty is typical only, so read paths are timed with a 10% derate and figures that rest on it are estimates. In scan mode both chip selects are held inactive. The registers that drive macro inputs take the core reset synchronously, in both assertion and release, so an asynchronous reset arriving near a clock edge cannot change an address inside the macro's setup window while a write is latched.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``clk_core``
+     - 12.5 ns
+     - 375 ps
+     - 50 ps
+   * - ``hclk``
+     - 25 ns, asynchronous to ``clk_core``
+     - 750 ps
+     - 50 ps
+
+Timing is signed off at ss_100C_1v60 for setup and hold and at ff_n40C_1v95 for hold, with 5% OCV. The typical corner is used for power. The two modes are ``func`` and ``shift``. In ``shift`` both ``scan_mode`` and ``scan_en`` are high and both clocks run at 20 MHz from the tester.
+
+Core reset
+~~~~~~~~~~
+
+``rst_core_n`` is asserted asynchronously and released through a two-stage synchronizer on ``clk_core``, bypassed when ``scan_mode`` is high. A second two-stage synchronizer, with no asynchronous clear, gives the synchronous reset of the registers that drive SRAM inputs. A core reset alone clears the core domain: ``enable`` and every loop stop, ``bb_valid`` goes low, ``vga_gain`` returns to 64 and every register returns to its reset value. The memories keep their contents. The ``hclk`` side sees the core reset through a synchronizer, aborts a transfer in flight and answers every transfer with ERROR until the core is out of reset. A transfer answered ERROR during a core reset may still have taken effect.
+
+``rst_core_n`` must stay low for at least 100 ns (8 ``clk_core`` and 4 ``hclk`` cycles). The ``hclk`` side needs 3 ``hclk`` cycles to see the reset through its synchronizer, the SRAM input registers need 3 ``clk_core`` cycles to be cleared through theirs, and the handshake needs the core side's acknowledge cleared while the ``hclk`` side watches.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is released in step with ``hclk`` by the bus, as AHB requires, so it clears the ``hclk`` logic directly and is timed as a synchronous input with recovery and removal checks. It must stay low for at least 2 ``hclk`` cycles. A fabric reset alone clears the AHB slave and the ``hclk`` side of the bridge. The core keeps running, and a request that the core has already taken completes there. A master may start a transfer in the first cycle after ``hresetn`` rises, and the slave answers it.
+
+Host bridge
+~~~~~~~~~~~
+
+The bridge uses a four-phase request and acknowledge handshake. The request, address and write data are held by the ``hclk`` side until the acknowledge returns, and the read data and response are held by the core side until the request falls, so both cross as qualified data behind a synchronized control bit. The holding registers have no reset. The receiving synchronizers of request and acknowledge are not cleared by their own domain's reset, so after a reset each side sees the other's true level, and after its own reset each side waits to see the other's handshake bit low before it takes a new request. A transfer therefore cannot be repeated or lost by a reset of either side.
+
+``irq`` is a level on ``hclk``, synchronized from the core's sticky, masked status bits.
+
+Scan
+~~~~
+
+Full scan uses eight chains whose lengths lie within 10% of one another. Flip-flops are replaced by scan flip-flops after the floorplan and stitched by placement after global placement. The chain that holds the ``hclk`` flip-flops enters the ``clk_core`` part through a lockup latch (sky130_fd_sc_hd__dlxtn). Clock gates are sky130_fd_sc_hd__sdlclkp behind the ``clock_gate`` wrapper, with the test enable on ``scan_en``. No chain ends on the first stage of a synchronizer.
+
+Clock gating
+~~~~~~~~~~~~
+
+The CIC combs, the IQ unit and the slow AGC registers advance once every 8 cycles behind clock gates enabled on that beat. The notch datapath and the FIR lanes work in every cycle, and their state registers are gated by their own write enables.
