@@ -310,3 +310,51 @@ Clock gating
 ~~~~~~~~~~~~
 
 The CIC combs, the IQ unit and the slow AGC registers advance once every 8 cycles behind clock gates enabled on that beat. The notch datapath and the FIR lanes work in every cycle, and their state registers are gated by their own write enables.
+
+Floorplan
+---------
+
+Utilization is counted as the sign-off tool counts it, standard-cell area plus macro area over core area. The macros cover 1,616,464 um² (three coefficient banks of 683.10 by 416.54 um and four 256-word banks of 479.78 by 397.50 um). With the planned 0.47 mm² of scan-inserted cells, 46% utilization gives a core of 4.54 mm². At an aspect of 2:1 that is about 3,012 by 1,506 um. The outline is computed by the flow from the measured cell area and fixed at RTL freeze. The standard cells then have 2.92 mm² outside the macros, a density near 16%, which leaves the channels that routing on met1 to met4 needs, since every macro blocks met1 to met4.
+
+The macros stand in two rows. The coefficient banks form the north row, mirrored (MX) so that their read ports face south. The spur table and the history banks form the south row, unmirrored, so that their read ports face north. Coefficient bank P stands above history bank P, and lane pair P is placed in the band between them, where both read buses converge. The north row is 2,049 um of macros and two gaps, which leaves a west zone of about 840 um. The band between the rows is about 610 um high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Zone
+     - Contents
+   * - West, middle
+     - ADC input register, fast AGC, mixer, CIC, IQ unit
+   * - South-west, above the spur table
+     - notch bank
+   * - North-west
+     - AHB slave, host bridge, register root
+   * - Band under coefficient bank P
+     - lane pair P
+   * - East end of the band
+     - output stage, slow AGC, digital gain
+
+Each macro row stands about 40 um from its core edge. The north strip carries the host bus to the coefficient banks' write ports, and the south strip carries each stage's new samples to the history banks' write ports. The gaps between macros are at least 60 um wide, because each gap carries the read address of the macro to its west, whose pins sit on its east side and far edge, and the write controls of the macro to its east.
+
+The pins follow the data flow: the ADC bus, the gain word, ``clk_core`` and ``rst_core_n`` at the middle of the west edge, the AHB port, ``hclk``, ``hresetn`` and ``irq`` on the north edge above the north-west zone, the baseband outputs on the east edge, and the scan and test controls along the south edge.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps running north and south and met5 straps running east and west. Macro grids join each SRAM's ring to met5. Signals use met1 to met4 only. The chip's straps join the met5 straps at the west and east die edges, so each supply is fed at both ends of every met5 strap.
+
+Static drop must stay within 3% of 1.60 V per rail, 48 mV, with each SRAM counted at 5 mW. The macros draw 35 mW, and the logic is estimated at about 25 mW at 80 MHz, so each rail carries about 38 mA at the slow corner's voltage. A met5 strap of length L fed at both ends with its current spread evenly drops I·R/8 at its middle. With twelve straps a net, each carries about 3.2 mA. At 0.0285 ohm a square, a strap 1.6 um wide and 3,012 um long has 54 ohm, which gives a drop of 21 mV, 1.3% of the supply, and leaves the rest of the budget for met4, the vias and the rails. The grid's figures are taken from the sign-off run, not from this estimate.
+
+Timing plan
+-----------
+
+Multipliers of 16 by 16 bits are pipelined over two stages, and each accumulator and every SRAM address and capture register has its own stage. The fast AGC's 12 by 12 squarer is one stage because its latency is bounded. Placed timing at the slow corner, with scan flip-flops, clock gates, OCV and uncertainty in, must be within 5% of the period before the RTL is frozen. The clock tree builds from the west edge. SRAM clock pins are balanced with their capture registers, and a small early skew at the SRAM may be used for the half-cycle read. Port registers stay within 500 ps of the mean clock arrival. Hold buffers must stay under 8% of cell area.
+
+An SRAM read leaves the macro after the falling edge, so its capture register has half a period, 6.25 ns, less the access time. Capture registers sit within 60 um of routed length of the read pins, and the SDC limits the read-data nets to 22 fF, so the pins' 27.6 fF limit holds with the 12% of added wire capacitance that the kit update brings. The address, mask and chip-select pins carry a 40 ps transition limit that no cell meets at the slow corner. They are listed with the reason in the sign-off configuration and held to an SDC limit.
+
+Kit update
+----------
+
+After the first sign-off the kit bans the delay cells dlygate4sd1, 2 and 3 and dlymetal6s2s, 4s and 6s, every drive-0 cell, buf_16 and inv_16, and raises the capacitance per unit length of met1 to met4 by 12%. A build-time script derives the updated Liberty and extraction rules from the installed kit. The ECO on the signed database keeps the outline, pins, macros and grid, leaves no banned cell and changes under 5% of the standard-cell instances.
+
+Drive-0 cells alone can be 4% of a mapped sky130hd netlist, so the frozen build keeps every cell that the update bans out of synthesis, repair and the clock tree from its first run, and every run reports their count, which must be zero. Hold is repaired with buffers. Each routed run of the frozen build is also timed with the update's extraction rules, so the margin that the long macro and lane nets need is built in before the ECO.
