@@ -1,0 +1,72 @@
+BLOCK ?= chador_dif
+FLOW_OUT ?= build/flow/$(BLOCK)
+FLOW_VIEWS ?= build/flow/views
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+export FLOW_BLOCK := flow/$(BLOCK)
+export FLOW_OUT
+export FLOW_VIEWS
+export FLOW_RTL = $(RTL_FILES)
+export TMPDIR := /tmp
+
+YOSYS := yosys -q -c
+OPENROAD := openroad -no_splash -exit
+LIB := flow/lib
+BLOCK_DIR := flow/$(BLOCK)
+SDC := $(wildcard $(BLOCK_DIR)/*.sdc)
+
+.PHONY: views synth floorplan pdn global_place resize place flow-check flow-check-bad signoff-early FORCE
+
+views: $(FLOW_VIEWS)/stamp
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_1_floorplan.odb
+pdn: $(FLOW_OUT)/2_2_pdn.odb
+global_place: $(FLOW_OUT)/3_1_global_place.odb
+resize: $(FLOW_OUT)/3_2_resize.odb
+place: $(FLOW_OUT)/3_3_detail_place.odb
+
+$(FLOW_OUT) $(FLOW_OUT)/logs:
+	mkdir -p $@
+
+# stage keys
+# A key holds the digest of a stage's inputs and the key of the stage before it, and is rewritten only
+# when that digest changes, so each stage reruns when the content of its inputs changes, whatever the
+# dates of the files.
+define stage_key
+$(FLOW_OUT)/$(1).key: $(2) FORCE | $(FLOW_OUT)/logs
+	@cat $$(filter-out FORCE,$$^) | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+COMMON := $(LIB)/open.tcl $(BLOCK_DIR)/setup.tcl $(SDC)
+$(eval $(call stage_key,views,$(LIB)/views.tcl))
+$(eval $(call stage_key,synth,$(FLOW_OUT)/views.key $(LIB)/synth.tcl $(BLOCK_DIR)/setup.tcl $(RTL_FILES)))
+$(eval $(call stage_key,floorplan,$(FLOW_OUT)/synth.key $(COMMON) $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl))
+$(eval $(call stage_key,pdn,$(FLOW_OUT)/floorplan.key $(COMMON) $(LIB)/pdn.tcl $(BLOCK_DIR)/pdn.tcl))
+$(eval $(call stage_key,global_place,$(FLOW_OUT)/pdn.key $(COMMON) $(LIB)/global_place.tcl $(LIB)/scan.tcl))
+$(eval $(call stage_key,resize,$(FLOW_OUT)/global_place.key $(COMMON) $(LIB)/resize.tcl))
+$(eval $(call stage_key,detail_place,$(FLOW_OUT)/resize.key $(COMMON) $(LIB)/detail_place.tcl))
+
+# stages
+$(FLOW_VIEWS)/stamp: $(FLOW_OUT)/views.key
+	tclsh $(LIB)/views.tcl $(FLOW_VIEWS) $(MACROS)
+	touch $@
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.key $(FLOW_VIEWS)/stamp
+	$(YOSYS) $(LIB)/synth.tcl -l $(FLOW_OUT)/logs/synth.log > /dev/null
+
+$(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/floorplan.key $(FLOW_OUT)/1_synth.v
+	$(OPENROAD) $(LIB)/floorplan.tcl -log $(FLOW_OUT)/logs/floorplan.log > /dev/null
+
+$(FLOW_OUT)/2_2_pdn.odb: $(FLOW_OUT)/pdn.key $(FLOW_OUT)/2_1_floorplan.odb
+	$(OPENROAD) $(LIB)/pdn.tcl -log $(FLOW_OUT)/logs/pdn.log > /dev/null
+
+$(FLOW_OUT)/3_1_global_place.odb: $(FLOW_OUT)/global_place.key $(FLOW_OUT)/2_2_pdn.odb
+	$(OPENROAD) $(LIB)/global_place.tcl -log $(FLOW_OUT)/logs/global_place.log > /dev/null
+
+$(FLOW_OUT)/3_2_resize.odb: $(FLOW_OUT)/resize.key $(FLOW_OUT)/3_1_global_place.odb
+	$(OPENROAD) $(LIB)/resize.tcl -log $(FLOW_OUT)/logs/resize.log > /dev/null
+
+$(FLOW_OUT)/3_3_detail_place.odb: $(FLOW_OUT)/detail_place.key $(FLOW_OUT)/3_2_resize.odb
+	$(OPENROAD) $(LIB)/detail_place.tcl -log $(FLOW_OUT)/logs/detail_place.log > /dev/null

@@ -1,0 +1,63 @@
+# design
+set top chador_dif
+set sdc_func flow/chador_dif/func.sdc
+set sdc_shift flow/chador_dif/shift.sdc
+set core_clock clk_core
+set host_clock hclk
+
+# views
+set macro_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8}
+set corner_libs {
+    ss sky130_fd_sc_hd__ss_100C_1v60
+    ff sky130_fd_sc_hd__ff_n40C_1v95
+}
+
+# cells kept out of synthesis, repair and the clock tree
+# The planned kit update removes the delay cells, every drive-0 cell and the 16x buffer and inverter, so
+# the block uses none of them from the first run.
+set banned_cells {
+    sky130_fd_sc_hd__dlygate4sd1_1 sky130_fd_sc_hd__dlygate4sd2_1 sky130_fd_sc_hd__dlygate4sd3_1
+    sky130_fd_sc_hd__dlymetal6s2s_1 sky130_fd_sc_hd__dlymetal6s4s_1 sky130_fd_sc_hd__dlymetal6s6s_1
+    sky130_fd_sc_hd__*_0 sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__inv_16
+}
+set kit_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_sc_hd__lpflow_*}
+
+# synthesis
+# Enable flops have only the slow sedfxtp as a scan twin; a mux ahead of dfxtp scans as sdfxtp.
+set synth_dont_use {sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1}
+set synth_clock_ps 12500
+set synth_driver sky130_fd_sc_hd__buf_4
+set synth_load_ff 10
+
+# floorplan
+set core_utilization 0.46
+set core_aspect 0.5
+set core_margin 10.0
+set site_width 0.46
+set row_height 2.72
+set macro_edge_margin 40.0
+set macro_gap 60.0
+set macro_halo 6.0
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+set pin_layer_vertical met2
+set pin_layer_horizontal met3
+set pin_pitch 2.76
+
+# scan
+set scan_chains 8
+set lockup_cell sky130_fd_sc_hd__dlxtn_1
+
+# power grid
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set strap_width 1.6
+set met4_pitch 108.8
+set met5_pitch 54.4
+
+# placement
+set signal_layers met1-met4
+set clock_layers met3-met4
+set place_density 0.62
+set layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
+set threads 8

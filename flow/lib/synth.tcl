@@ -1,0 +1,58 @@
+yosys -import
+source $::env(FLOW_BLOCK)/setup.tcl
+set out $::env(FLOW_OUT)
+set views $::env(FLOW_VIEWS)
+set cell_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/[dict get $corner_libs ss].lib
+
+set dont_use {}
+foreach pattern [concat $banned_cells $kit_dont_use $synth_dont_use] {
+    lappend dont_use -dont_use $pattern
+}
+
+# cells and macros as black boxes
+read_liberty -lib -overwrite $cell_lib
+foreach master $macro_masters {
+    read_liberty -lib -overwrite $views/$master.lib
+}
+
+# elaborate
+set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top]
+foreach master $macro_masters {
+    lappend slang_args --blackboxed-module $master
+}
+read_slang {*}$slang_args {*}$::env(FLOW_RTL)
+setattr -unset init
+hierarchy -check -top $top
+
+# generic synthesis, one module at a time
+# Units stay apart until mapping, so that equal registers of the lanes are not merged into one
+# flop for the whole die, and the cell count of each unit can be reported.
+synth -top $top -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+yosys rename -wire t:*DFF*
+
+# mapping
+dfflibmap -liberty $cell_lib {*}$dont_use
+opt
+setundef -zero
+set constraints $out/abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell $synth_driver"
+puts $channel "set_load [expr {$synth_load_ff / 1000.0}]"
+close $channel
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $cell_lib -constr $constraints \
+    -D $synth_clock_ps {*}$dont_use
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO
+
+# cells by module, then one flat netlist
+# Cells get public names before flattening, so that each keeps its unit's instance path.
+tee -o $out/synth_modules.txt stat -liberty $cell_lib
+autoname
+flatten
+opt_clean -purge
+tee -o $out/synth_check.txt check -assert -mapped
+tee -o $out/synth_stat.txt stat -liberty $cell_lib
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v.tmp
+file rename -force $out/1_synth.v.tmp $out/1_synth.v
