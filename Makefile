@@ -16,7 +16,7 @@ LIB := flow/lib
 BLOCK_DIR := flow/$(BLOCK)
 SDC := $(wildcard $(BLOCK_DIR)/*.sdc)
 
-.PHONY: views synth floorplan pdn global_place resize place flow-check flow-check-bad signoff-early FORCE
+.PHONY: views synth floorplan pdn global_place resize place cts global_route route final gds flow-check flow-check-bad signoff-early FORCE
 
 views: $(FLOW_VIEWS)/stamp
 synth: $(FLOW_OUT)/1_synth.v
@@ -25,6 +25,11 @@ pdn: $(FLOW_OUT)/2_2_pdn.odb
 global_place: $(FLOW_OUT)/3_1_global_place.odb
 resize: $(FLOW_OUT)/3_2_resize.odb
 place: $(FLOW_OUT)/3_3_detail_place.odb
+cts: $(FLOW_OUT)/4_cts.odb
+global_route: $(FLOW_OUT)/5_1_global_route.odb
+route: $(FLOW_OUT)/5_2_route.odb
+final: $(FLOW_OUT)/6_final.odb
+gds: $(FLOW_OUT)/6_final.gds
 
 $(FLOW_OUT) $(FLOW_OUT)/logs:
 	mkdir -p $@
@@ -47,6 +52,11 @@ $(eval $(call stage_key,pdn,$(FLOW_OUT)/floorplan.key $(COMMON) $(LIB)/pdn.tcl $
 $(eval $(call stage_key,global_place,$(FLOW_OUT)/pdn.key $(COMMON) $(LIB)/global_place.tcl $(LIB)/scan.tcl))
 $(eval $(call stage_key,resize,$(FLOW_OUT)/global_place.key $(COMMON) $(LIB)/resize.tcl))
 $(eval $(call stage_key,detail_place,$(FLOW_OUT)/resize.key $(COMMON) $(LIB)/detail_place.tcl))
+$(eval $(call stage_key,cts,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/cts.tcl))
+$(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl))
+$(eval $(call stage_key,detail_route,$(FLOW_OUT)/global_route.key $(COMMON) $(LIB)/detail_route.tcl))
+$(eval $(call stage_key,final,$(FLOW_OUT)/detail_route.key $(COMMON) $(LIB)/final.tcl))
+$(eval $(call stage_key,gds,$(FLOW_OUT)/final.key $(LIB)/gds.py))
 
 # stages
 $(FLOW_VIEWS)/stamp: $(FLOW_OUT)/views.key
@@ -70,3 +80,23 @@ $(FLOW_OUT)/3_2_resize.odb: $(FLOW_OUT)/resize.key $(FLOW_OUT)/3_1_global_place.
 
 $(FLOW_OUT)/3_3_detail_place.odb: $(FLOW_OUT)/detail_place.key $(FLOW_OUT)/3_2_resize.odb
 	$(OPENROAD) $(LIB)/detail_place.tcl -log $(FLOW_OUT)/logs/detail_place.log > /dev/null
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.key $(FLOW_OUT)/3_3_detail_place.odb
+	$(OPENROAD) $(LIB)/cts.tcl -log $(FLOW_OUT)/logs/cts.log > /dev/null
+
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/global_route.key $(FLOW_OUT)/4_cts.odb
+	$(OPENROAD) $(LIB)/global_route.tcl -log $(FLOW_OUT)/logs/global_route.log > /dev/null
+
+$(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_route.odb
+	$(OPENROAD) $(LIB)/detail_route.tcl -log $(FLOW_OUT)/logs/detail_route.log > /dev/null
+
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.key $(FLOW_OUT)/5_2_route.odb
+	$(OPENROAD) $(LIB)/final.tcl -log $(FLOW_OUT)/logs/final.log > /dev/null
+
+# The stream holds the kit's cell and SRAM layouts, read in place.
+STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(MACROS),$(FLOW_VIEWS)/$(m).lef)
+STREAM_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach m,$(MACROS),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(m).gds)
+
+$(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.key $(FLOW_OUT)/6_final.odb
+	$(PYTHON_EXE) $(LIB)/gds.py $(BLOCK) $(FLOW_OUT)/6_final.def $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@.tmp "$(STREAM_LEFS)" "$(STREAM_GDS)" > $(FLOW_OUT)/logs/gds.log
+	mv $@.tmp $@

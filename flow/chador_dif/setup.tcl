@@ -61,3 +61,15 @@ set clock_layers met3-met4
 set place_density 0.62
 set layer_adjustment {met1 0.45 met2 0.35 met3 0.2 met4 0.1}
 set threads 8
+
+# clock tree
+set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
+set hold_margin 0.05
+set setup_margin 0.0
+
+# routing
+set route_iterations 64
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}

@@ -8,6 +8,9 @@ link_design $top
 read_sdc $sdc_func
 set_flow_dont_use
 
+# The mapper's buffers go, so that the core is sized on logic and repair buffers from placement.
+remove_buffers
+
 # core size from the measured netlist
 # Scan growth is the area that each flop gains as its scan twin, so the core holds the scan-inserted
 # netlist at the planned utilization before taps and fill.

@@ -1,0 +1,16 @@
+source flow/lib/open.tcl
+load_stage $out/5_1_global_route.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# decap and fill ahead of routing, so that their rails are routed around
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+
+# routing
+# The guides come from the global routing just saved, so the routed wires follow its layer use.
+read_guides $out/5_1_global_route.guide
+detailed_route -output_drc $out/logs/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+check_antennas -report_file $out/logs/antenna.rpt
+save_stage 5_2_route

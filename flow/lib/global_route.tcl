@@ -1,0 +1,29 @@
+source flow/lib/open.tcl
+load_stage $out/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# resources
+# Lower layers lose more capacity, so that detailed routing finds room beside the pins.
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_iterations 30 -congestion_report_file $out/logs/congestion.rpt -verbose
+
+# antennas
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+detailed_placement
+check_placement -verbose
+
+# timing on routed estimates
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $out/logs/congestion_incremental.rpt
+estimate_parasitics -global_routing
+write_guides $out/5_1_global_route.guide
+save_stage 5_1_global_route

@@ -1,0 +1,56 @@
+include = "signoff/chador_dif.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/chador_dif/1_synth.v"
+odb = "build/flow/chador_dif/6_final.odb"
+gds = "build/flow/chador_dif/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["flow/chador_dif/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/chador_dif/shift.sdc"]
+
+# memories
+# The run-time LEF copies give every input pin a gate area of 0.06 um2, so that antenna repair protects
+# the nets into the macros, whose own LEFs state none.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
+reason = "the SRAM views limit address and mask transitions to 0.04 ns, which no cell meets at the slow corner; the SDC holds these pins to its design-wide 0.75 ns"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched by placement after global placement, and scan_en selects them"
+
+[[allow]]
+what = "latch"
+names = ["*lockup*"]
+reason = "lockup latches where a chain passes from hclk flops to clk_core flops"
+
+# clock domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset asserts asynchronously and is released through a two-flop synchronizer on clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["hresetn"]
+modes = ["func"]
+reason = "hresetn is timed as a synchronous input of hclk and also reaches the core side through a synchronizer"
