@@ -67,7 +67,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=agc",
+      "+test=host",
+      "+test=resets",
+      "+test=plan_change",
+      "+test=valid_bits",
+      "+test=profile_change",
+      "+test=saturation",
+      "+test=loops",
+      "+test=resets +seed=2",
+      "+test=host +seed=3"
     ]
   },
   "spec": "doc/plan.rst",

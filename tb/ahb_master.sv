@@ -4,7 +4,8 @@ module ahb_master
   import chador_dif_tb_pkg::*;
 #(
   parameter int PROGRAM_SIZE = 64,
-  parameter int WAIT_LIMIT = 24
+  parameter int WAIT_LIMIT = 24,
+  parameter real HOLD_NS = 1.0
 ) (
   input  logic        hclk,
   input  logic        hresetn,
@@ -50,6 +51,25 @@ module ahb_master
   wire         bus_hresp = other_owner ? 1'b0 : hresp;
   wire  [31:0] bus_hrdata = other_owner ? 32'h0 : hrdata;
 
+  // Inputs change HOLD_NS after the edge and the program reads what the edge
+  // captured, so neither depends on the simulator's order within a time step.
+  logic        sampled_ready = 1;
+  logic        sampled_resp = 0;
+  logic [31:0] sampled_rdata = 0;
+  logic        sampled_reset_n = 0;
+
+  always @(posedge hclk) begin
+    sampled_ready <= hready;
+    sampled_resp <= bus_hresp;
+    sampled_rdata <= bus_hrdata;
+    sampled_reset_n <= hresetn;
+  end
+
+  task automatic next_cycle();
+    @(posedge hclk);
+    #(HOLD_NS);
+  endtask
+
   initial begin
     hsel = 0;
     haddr = 0;
@@ -76,12 +96,12 @@ module ahb_master
   logic        slave_data_phase = 0;
   logic        previous_error_first = 0;
   int          slave_waits = 0;
-  logic        previous_reset = 1;
+  logic        previous_reset = 0;
 
   always @(posedge hclk) begin
     if (!hresetn) begin
       if (previous_reset && (hreadyout !== 1'b1 || hresp !== 1'b0)) begin
-        $display("ERROR: %0t ns: AHB slave drives HREADYOUT=%b HRESP=%b during fabric reset", $time, hreadyout,
+        $display("ERROR: %0.3f ns: AHB slave drives HREADYOUT=%b HRESP=%b during fabric reset", $realtime, hreadyout,
                  hresp);
         error_count++;
       end
@@ -91,26 +111,26 @@ module ahb_master
     end else begin
       if (!slave_data_phase) begin
         if (hreadyout !== 1'b1 || hresp !== 1'b0) begin
-          $display("ERROR: %0t ns: AHB slave drives HREADYOUT=%b HRESP=%b outside a data phase", $time, hreadyout,
+          $display("ERROR: %0.3f ns: AHB slave drives HREADYOUT=%b HRESP=%b outside a data phase", $realtime, hreadyout,
                    hresp);
           error_count++;
         end
       end else begin
         if (hreadyout === 1'b1 && hresp === 1'b1 && !previous_error_first) begin
-          $display("ERROR: %0t ns: AHB ERROR response without its first cycle", $time);
+          $display("ERROR: %0.3f ns: AHB ERROR response without its first cycle", $realtime);
           error_count++;
         end
         if (previous_error_first && !(hreadyout === 1'b1 && hresp === 1'b1)) begin
-          $display("ERROR: %0t ns: AHB ERROR response not completed in its second cycle (HREADYOUT=%b HRESP=%b)",
-                   $time, hreadyout, hresp);
+          $display("ERROR: %0.3f ns: AHB ERROR response not completed in its second cycle (HREADYOUT=%b HRESP=%b)",
+                   $realtime, hreadyout, hresp);
           error_count++;
         end
         if (hreadyout !== 1'b0 && hreadyout !== 1'b1 || hresp !== 1'b0 && hresp !== 1'b1) begin
-          $display("ERROR: %0t ns: AHB response is unknown", $time);
+          $display("ERROR: %0.3f ns: AHB response is unknown", $realtime);
           error_count++;
         end
         if (slave_waits > WAIT_LIMIT) begin
-          $display("ERROR: %0t ns: AHB data phase longer than %0d cycles", $time, WAIT_LIMIT);
+          $display("ERROR: %0.3f ns: AHB data phase longer than %0d cycles", $realtime, WAIT_LIMIT);
           error_count++;
         end
       end
@@ -132,21 +152,21 @@ module ahb_master
 
   task automatic drive_idle();
     if (random_idle) begin
-      hsel <= 1'($urandom);
-      htrans <= 1'($urandom) ? TRANS_BUSY : TRANS_IDLE;
-      haddr <= 16'($urandom);
-      hwrite <= 1'($urandom);
-      hsize <= 3'($urandom);
+      hsel = 1'($urandom);
+      htrans = 1'($urandom) ? TRANS_BUSY : TRANS_IDLE;
+      haddr = 16'($urandom);
+      hwrite = 1'($urandom);
+      hsize = 3'($urandom);
     end else begin
-      hsel <= 0;
-      htrans <= TRANS_IDLE;
+      hsel = 0;
+      htrans = TRANS_IDLE;
     end
   endtask
 
   // Runs program entries 0 to count - 1, pipelined as AHB-Lite allows. With
-  // at_edge set the caller has just returned from a rising edge of hclk, and
-  // the first address phase goes out in the cycle that follows it.
-  task automatic run_program(input int count, input bit at_edge = 0);
+  // at_edge set the caller has just returned from next_cycle, and the first
+  // address phase goes out in the cycle that follows that edge.
+  task automatic execute_program(input int count, input bit at_edge);
     int issue;
     int in_data;
     int done;
@@ -163,35 +183,35 @@ module ahb_master
       result_waits[index] = 0;
       result_accept_cycle[index] = -1;
     end
-    if (!at_edge) @(posedge hclk);
+    if (!at_edge) next_cycle();
 
     while (done < count) begin
       presenting = issue < count && gap == 0 && hresetn;
       if (presenting) begin
-        hsel <= program_select[issue];
-        htrans <= program_trans[issue];
-        haddr <= program_address[issue];
-        hwrite <= program_write[issue];
-        hsize <= program_size[issue];
+        hsel = program_select[issue];
+        htrans = program_trans[issue];
+        haddr = program_address[issue];
+        hwrite = program_write[issue];
+        hsize = program_size[issue];
       end else begin
         drive_idle();
       end
       if (in_data >= 0) begin
-        hwdata <= program_data[in_data];
+        hwdata = program_data[in_data];
       end else if (random_idle) begin
-        hwdata <= $urandom;
+        hwdata = $urandom;
       end
 
-      @(posedge hclk);
+      next_cycle();
 
-      if (!hresetn) begin
+      if (!sampled_reset_n) begin
         done = count;
         break;
       end
-      if (hready) begin
+      if (sampled_ready) begin
         if (in_data >= 0) begin
-          result_response[in_data] = bus_hresp ? RESPONSE_ERROR : RESPONSE_OKAY;
-          result_data[in_data] = bus_hrdata;
+          result_response[in_data] = sampled_resp ? RESPONSE_ERROR : RESPONSE_OKAY;
+          result_data[in_data] = sampled_rdata;
           done++;
           in_data = -1;
         end
@@ -212,8 +232,28 @@ module ahb_master
       end
     end
 
-    hsel <= 0;
-    htrans <= TRANS_IDLE;
+    hsel = 0;
+    htrans = TRANS_IDLE;
+  endtask
+
+  // Callers hand the program to one process, so that its code is built once
+  // and not copied into every caller.
+  int request_count = 0;
+  bit request_at_edge = 0;
+  int request_serial = 0;
+  int done_serial = 0;
+
+  initial forever begin
+    wait (request_serial != done_serial);
+    execute_program(request_count, request_at_edge);
+    done_serial = request_serial;
+  end
+
+  task automatic run_program(input int count, input bit at_edge = 0);
+    request_count = count;
+    request_at_edge = at_edge;
+    request_serial++;
+    wait (done_serial == request_serial);
   endtask
 
   task automatic set_entry(input int index, input bit write, input logic [15:0] address, input logic [31:0] data,

@@ -142,6 +142,7 @@ module chador_dif_tb;
   longint output_edge[$];
   bit collect_outputs = 0;
   int expected_output[$];
+  longint expected_newest[$];
   string expected_name = "";
   int mismatch_count = 0;
   bit outputs_forbidden = 1;
@@ -172,6 +173,16 @@ module chador_dif_tb;
   int vga_pending_value[$];
   int agc_latency_worst = -1;
   logic [6:0] previous_vga = 64;
+
+  // drops the outputs of a run that had not left when it ended at sample S
+  function automatic void drop_expected(input longint sample);
+    int index;
+    index = output_value.size();
+    while (index < expected_output.size() && index < expected_newest.size() && expected_newest[index] < sample) begin
+      expected_output.delete(index);
+      expected_newest.delete(index);
+    end
+  endfunction
 
   function automatic bit vga_change_allowed(input longint edge_number);
     longint window_end;
@@ -206,29 +217,6 @@ module chador_dif_tb;
       if (reset_low_edges > 0) reset_release_edge <= edge_number;
       reset_low_edges <= 0;
 
-      // scheduled control changes
-      while (schedule_sample.size() > 0 && schedule_sample[0] + 3 <= edge_number) begin
-        if (schedule_value[0] & CTRL_ENABLE) begin
-          if (schedule_restart[0]) begin
-            run_start = schedule_sample[0];
-            run_window = schedule_window[0];
-            segment_start.push_back(schedule_sample[0]);
-            segment_profile.push_back(ctrl_profile(schedule_value[0]));
-          end
-          run_stop_sample = 64'h7FFF_FFFF_FFFF_FFFF;
-          outputs_forbidden = 0;
-          run_ctrl = schedule_value[0];
-        end else begin
-          if (run_ctrl & CTRL_ENABLE) run_stop_sample = schedule_sample[0];
-          run_ctrl &= ~CTRL_ENABLE;
-        end
-        void'(schedule_sample.pop_front());
-        void'(schedule_value.pop_front());
-        void'(schedule_restart.pop_front());
-        void'(schedule_window.pop_front());
-        void'(schedule_vga_init.pop_front());
-      end
-
       // baseband outputs
       if (bb_valid !== 1'b0 && bb_valid !== 1'b1) fail("bb_valid is unknown");
       if (bb_valid === 1'b1) begin
@@ -247,7 +235,38 @@ module chador_dif_tb;
           end
         end
       end else if (reset_low_edges == 0 && edge_number > 4 && bb_word !== previous_bb) begin
-        fail($sformatf("bb_i or bb_q changed without bb_valid, %08h to %08h", previous_bb, bb_word));
+        fail($sformatf("bb_i or bb_q changed without bb_valid at sample %0d, %08h to %08h (run from %0d, stop at %0d)",
+                       edge_number - 3, previous_bb, bb_word, run_start, run_stop_sample));
+      end
+
+      // Scheduled control changes are taken after the outputs, because an
+      // output whose bb_valid is seen at the edge that captures sample S left
+      // before a restart or stop at S.
+      while (schedule_sample.size() > 0 && schedule_sample[0] + 3 <= edge_number) begin
+        if (schedule_value[0] & CTRL_ENABLE) begin
+          if (schedule_restart[0]) begin
+            if (run_ctrl & CTRL_ENABLE) drop_expected(schedule_sample[0]);
+            run_start = schedule_sample[0];
+            run_window = schedule_window[0];
+            segment_start.push_back(schedule_sample[0]);
+            segment_profile.push_back(ctrl_profile(schedule_value[0]));
+          end
+          run_stop_sample = 64'h7FFF_FFFF_FFFF_FFFF;
+          outputs_forbidden = 0;
+          run_ctrl = schedule_value[0];
+        end else begin
+          if (run_ctrl & CTRL_ENABLE) begin
+            run_stop_sample = schedule_sample[0];
+            drop_expected(schedule_sample[0]);
+            outputs_forbidden = 1;
+          end
+          run_ctrl &= ~CTRL_ENABLE;
+        end
+        void'(schedule_sample.pop_front());
+        void'(schedule_value.pop_front());
+        void'(schedule_restart.pop_front());
+        void'(schedule_window.pop_front());
+        void'(schedule_vga_init.pop_front());
       end
 
       // VGA word
@@ -315,6 +334,8 @@ module chador_dif_tb;
   int shadow_stage_cfg[4][3];
   int shadow_profile_gain[4];
   int shadow_coefficient[3][512];
+  bit coefficient_written[int];
+  int coefficient_list[$];
   int shadow_spur[256];
   int shadow_nco = 0;
   int shadow_iq_init = 32'h4000;
@@ -336,6 +357,10 @@ module chador_dif_tb;
   function automatic void shadow_write(input logic [15:0] address, input logic [31:0] data);
     if (address >= ADDRESS_COEFFICIENT && address < ADDRESS_COEFFICIENT + 16'h1800) begin
       shadow_coefficient[(address - ADDRESS_COEFFICIENT) >> 11][((address - ADDRESS_COEFFICIENT) >> 2) & 511] = data;
+      if (!coefficient_written.exists(address)) begin
+        coefficient_written[address] = 1;
+        coefficient_list.push_back(address);
+      end
     end else if (address >= ADDRESS_SPUR && address < ADDRESS_SPUR + 16'h0400) begin
       shadow_spur[(address - ADDRESS_SPUR) >> 2] = data;
     end else if (address >= ADDRESS_STAGE_CFG && address < ADDRESS_STAGE_CFG + 16'h0040) begin
@@ -448,7 +473,8 @@ module chador_dif_tb;
     rst_core_n = 0;
     hresetn = 0;
     wait_host_cycles(4);
-    hresetn <= 1;
+    host.next_cycle();
+    hresetn = 1;
     #(core_period_ns * 3.3);
     rst_core_n = 1;
     wait_core_cycles(4);
@@ -513,24 +539,31 @@ module chador_dif_tb;
     schedule_vga_init.delete();
   endtask
 
-  task automatic start_outputs(input string name, input int expected[$]);
+  task automatic start_outputs(input string name, input int expected[$], input longint newest[$]);
     collect_outputs = 0;
     output_value.delete();
     output_edge.delete();
     segment_start.delete();
     segment_profile.delete();
     expected_output = expected;
+    expected_newest = newest;
     expected_name = name;
     mismatch_count = 0;
     collect_outputs = 1;
   endtask
 
-  task automatic wait_outputs(input int count, input longint last_edge);
-    while (output_value.size() < count && edge_count < last_edge) @(posedge clk_core);
-    if (output_value.size() < count) begin
-      fail($sformatf("case %s: %0d outputs of %0d arrived", expected_name, output_value.size(), count));
+  task automatic wait_outputs(input longint last_edge);
+    while (output_value.size() < expected_output.size() && edge_count < last_edge) @(posedge clk_core);
+    if (output_value.size() < expected_output.size()) begin
+      fail($sformatf("case %s: %0d outputs of %0d arrived", expected_name, output_value.size(),
+                     expected_output.size()));
     end
   endtask
+
+  function automatic void absolute_newest(input longint base, input int relative[$], output longint newest[$]);
+    newest.delete();
+    foreach (relative[index]) newest.push_back(base + relative[index]);
+  endfunction
 
   // output timing of one profile
   function automatic int first_pair(input int profile, input int stage);
@@ -623,6 +656,7 @@ module chador_dif_tb;
   int case_event_value[$];
   int case_adc[$];
   int case_output[$];
+  int case_time[$];
   int case_vga_end[$];
   int case_vga_value[$];
 
@@ -650,6 +684,7 @@ module chador_dif_tb;
     case_event_value.delete();
     case_adc.delete();
     case_output.delete();
+    case_time.delete();
     case_vga_end.delete();
     case_vga_value.delete();
 
@@ -694,6 +729,13 @@ module chador_dif_tb;
     end
     if (read_words({base, ".out.hex"}, 0)) begin
       for (index = 0; index < file_word[0]; index++) case_output.push_back(file_word[index + 1]);
+    end
+    if (read_words({base, ".time.hex"}, 0)) begin
+      for (index = 0; index < file_word[0]; index++) case_time.push_back(file_word[index + 1]);
+    end
+    if (case_time.size() != case_output.size()) begin
+      fail($sformatf("%s: %0d output times for %0d outputs", name, case_time.size(), case_output.size()));
+      return 0;
     end
     if (read_words({base, ".vga.hex"}, 0)) begin
       for (index = 0; index < file_word[0]; index++) begin
@@ -814,6 +856,7 @@ module chador_dif_tb;
     longint base;
     longint last_edge;
     logic [31:0] status;
+    longint newest[$];
 
     $display("case %s", name);
     if (!load_case(name)) return;
@@ -824,7 +867,8 @@ module chador_dif_tb;
     base = current_sample() + 200;
     stream_sample = case_adc;
     stream_base = base;
-    start_outputs(name, case_output);
+    absolute_newest(base, case_time, newest);
+    start_outputs(name, case_output, newest);
     vga_expected_edge.delete();
     vga_expected_value.delete();
     vga_pending_end.delete();
@@ -841,7 +885,7 @@ module chador_dif_tb;
     foreach (case_event_index[index]) timed_change(base + case_event_index[index], case_event_value[index]);
 
     last_edge = base + case_adc.size() + 3 + 60000;
-    wait_outputs(case_output.size(), last_edge);
+    wait_outputs(last_edge);
     wait_sample(base + case_adc.size() + 16);
     host_read(ADDRESS_STATUS, status);
     $display("case %s: STATUS %08h", name, status);
@@ -850,7 +894,8 @@ module chador_dif_tb;
     if (vga_expected_edge.size() > 0) fail($sformatf("case %s: %0d VGA windows not seen", name,
                                                      vga_expected_edge.size()));
     case_spread = check_segments();
-    $display("case %s: %0d outputs compared, %0d mismatches", name, case_output.size(), mismatch_count);
+    $display("case %s: %0d outputs listed, %0d dropped at restarts and stops, %0d compared, %0d mismatches", name,
+             case_output.size(), case_output.size() - expected_output.size(), expected_output.size(), mismatch_count);
   endtask
 
   // the bench's own profile 1 and input
@@ -917,17 +962,19 @@ module chador_dif_tb;
   // as the expected ones. Returns the restart sample.
   task automatic start_own_run(input string name, input int profile, input int length, input int ctrl_extra,
                                output longint base);
+    longint newest[$];
     own_stream(length);
     prepare_reference(profile);
     reference.run(stream_sample);
     base = current_sample() + 150;
     stream_base = base;
-    start_outputs(name, reference.output_word);
+    absolute_newest(base, reference.output_newest, newest);
+    start_outputs(name, reference.output_word, newest);
     timed_change(base, CTRL_ENABLE | (profile << 8) | ctrl_extra);
   endtask
 
   task automatic finish_own_run(input longint base);
-    wait_outputs(expected_output.size(), base + stream_sample.size() + 3 + 20000);
+    wait_outputs(base + stream_sample.size() + 3 + 20000);
     stop_datapath();
     collect_outputs = 0;
     void'(check_segments());
@@ -983,6 +1030,7 @@ module chador_dif_tb;
       int period;
       int tail;
       longint base;
+      longint newest[$];
       string name;
       value = case_event_value[index] | CTRL_ENABLE;
       profile = ctrl_profile(value);
@@ -1003,9 +1051,10 @@ module chador_dif_tb;
       reference.run(stream_sample);
       base = current_sample() + 150;
       stream_base = base;
-      start_outputs(name, reference.output_word);
+      absolute_newest(base, reference.output_newest, newest);
+      start_outputs(name, reference.output_word, newest);
       timed_change(base, value);
-      wait_outputs(expected_output.size(), base + stream_sample.size() + 3 + 60000);
+      wait_outputs(base + stream_sample.size() + 3 + 60000);
       stop_datapath();
       collect_outputs = 0;
       void'(check_segments());
@@ -1037,7 +1086,7 @@ module chador_dif_tb;
     base = current_sample() + 150;
     loop_model_base = base;
     stream_base = base;
-    start_outputs($sformatf("closed loop from %0d", start_code), '{});
+    start_outputs($sformatf("closed loop from %0d", start_code), '{}, '{});
     loop_model_on = 1;
     timed_change(base, CTRL_ENABLE | CTRL_FAST_AGC | (1 << 8));
 
@@ -1091,6 +1140,8 @@ module chador_dif_tb;
 
     run_case("agc_fast");
     if (agc_latency_worst < 0) fail("agc: no VGA step measured");
+    else if (agc_latency_worst > 8) fail($sformatf("agc: VGA step %0d cycles after its window, limit 8",
+                                                  agc_latency_worst));
     else if (error_count == 0) $display("FIGURE agc_latency_cycles %0d", agc_latency_worst);
 
     // the loop's own equilibrium: 0.5 dB per code, 600 full-scale-relative at code 80
@@ -1257,11 +1308,11 @@ module chador_dif_tb;
   endtask
 
   task automatic check_refused(input logic [15:0] address, input logic [31:0] data);
-    logic [31:0] before;
-    host_read(address, before);
+    logic [31:0] previous;
+    host_read(address, previous);
     host_write(ADDRESS_STATUS, STATUS_REFUSED);
     host_write(address, data, RESPONSE_ERROR);
-    host_check(address, before);
+    host_check(address, previous);
     host_check(ADDRESS_STATUS, STATUS_REFUSED, STATUS_REFUSED);
     host_write(ADDRESS_STATUS, STATUS_REFUSED);
     host_check(ADDRESS_STATUS, 0, STATUS_REFUSED);
@@ -1359,8 +1410,9 @@ module chador_dif_tb;
     begin
       int response[14] = '{0, 0, 0, 0, 1, 0, 1, 0, 0, 0, 0, 0, 0, 0};
       bit read_checked[14] = '{0, 1, 0, 0, 0, 1, 0, 0, 1, 0, 1, 0, 1, 1};
-      logic [31:0] data[14] = '{0, 32'h1357_9BDF, 0, 0, 0, 32'h15, 0, 0, 32'h1357_9BDF, 0, ID_VALUE, 0,
-                                memory_pattern(coefficient_address(2, 511), 1), 0};
+      logic [31:0] data[14] = '{0, 32'h1357_9BDF, 0, 0, 0, 32'h15, 0, 0, 32'h1357_9BDF, 0, ID_VALUE, 0, 0, 0};
+      // assigned apart, because the simulator gave zero for a call in the initializer
+      data[12] = memory_pattern(coefficient_address(2, 511), 1);
       for (int index = 0; index < 14; index++) begin
         if (host.program_trans[index] == TRANS_BUSY) continue;
         if (host.result_response[index] != response[index]) begin
@@ -1447,13 +1499,13 @@ module chador_dif_tb;
     host_write(ADDRESS_CTRL, 0);
 
     // both resets, then the memories loaded at once and the engine enabled
-    @(posedge hclk);
-    hresetn <= 0;
+    host.next_cycle();
+    hresetn = 0;
     #(1.7);
     rst_core_n = 0;
     #(100.0);
-    @(posedge hclk);
-    hresetn <= 1;
+    host.next_cycle();
+    hresetn = 1;
     #(1.3);
     rst_core_n = 1;
     shadow_reset_registers();
@@ -1490,11 +1542,11 @@ module chador_dif_tb;
 
   // hresetn is asserted and released in step with hclk
   task automatic fabric_reset_pulse(input int cycles);
-    @(posedge hclk);
-    hresetn <= 0;
+    host.next_cycle();
+    hresetn = 0;
     fabric_reset_count++;
-    repeat (cycles) @(posedge hclk);
-    hresetn <= 1;
+    repeat (cycles) host.next_cycle();
+    hresetn = 1;
   endtask
 
   // Random transfers until last_edge: scratch writes of distinct values and
@@ -1518,9 +1570,11 @@ module chador_dif_tb;
         scratch_possible = '{0};
         core_seen = core_reset_count;
       end
+      // memory contents are unknown until written, so only written words are read
       operation = random_below(4);
+      if (operation == 2 && coefficient_list.size() == 0) operation = 3;
       value = distinct_value();
-      address = operation == 2 ? coefficient_address(random_below(3), random_below(512)) :
+      address = operation == 2 ? 16'(coefficient_list[random_below(coefficient_list.size())]) :
                 operation == 3 ? ADDRESS_ID : scratch_address;
       core_before = core_reset_count;
       fabric_before = fabric_reset_count;
@@ -1637,6 +1691,10 @@ module chador_dif_tb;
   // A core reset of minimum length asserted in every clk_core cycle of a
   // write, and transfers in the first cycle after it ends.
   task automatic sweep_core_reset();
+    int answered[3];
+    int taken;
+    answered = '{default: 0};
+    taken = 0;
     for (int offset = 0; offset < 22; offset++) begin
       int value;
       int response;
@@ -1666,6 +1724,7 @@ module chador_dif_tb;
       end
       scratch_possible = '{0};
       if (response == RESPONSE_ERROR) scratch_possible.push_back(value);
+      answered[response]++;
 
       if (offset % 2 == 0) begin
         first_read_after_reset(ADDRESS_NCO_FREQ, data);
@@ -1673,6 +1732,7 @@ module chador_dif_tb;
           fail($sformatf("core reset %0d cycles into a write: NCO_FREQ read %08h, possible values %p", offset, data,
                          scratch_possible));
         end
+        if (data === value) taken++;
       end
       written = distinct_value();
       first_write_after_reset(ADDRESS_NCO_FREQ, written);
@@ -1681,12 +1741,16 @@ module chador_dif_tb;
       host_check(ADDRESS_NCO_FREQ, written);
       host_check(ADDRESS_CTRL, 0);
     end
+    $display("core reset sweep: 22 writes, %0d answered OKAY, %0d refused, %0d cut off; %0d of 11 read back took effect",
+             answered[RESPONSE_OKAY], answered[RESPONSE_ERROR], answered[RESPONSE_NONE], taken);
   endtask
 
   // A fabric reset of 2 hclk cycles asserted in every cycle of a write, and a
   // write and a read in the very first cycle after hresetn rises.
   task automatic sweep_fabric_reset();
     logic [31:0] data;
+    int answered[3];
+    answered = '{default: 0};
     host_read(ADDRESS_NCO_FREQ, data);
     for (int offset = 0; offset < 12; offset++) begin
       int previous;
@@ -1700,15 +1764,16 @@ module chador_dif_tb;
       fork
         host.transfer(1, ADDRESS_NCO_FREQ, value, data, response);
         begin
-          @(posedge hclk);
-          repeat (offset) @(posedge hclk);
-          hresetn <= 0;
+          host.next_cycle();
+          repeat (offset) host.next_cycle();
+          hresetn = 0;
           fabric_reset_count++;
-          repeat (2) @(posedge hclk);
+          repeat (2) host.next_cycle();
         end
       join
       if (response == RESPONSE_ERROR) fail($sformatf("write before a fabric reset answered ERROR"));
-      hresetn <= 1;
+      answered[response]++;
+      hresetn = 1;
       if (offset % 2 == 0) begin
         host.set_entry(0, 1, ADDRESS_NCO_FREQ, written);
         host.set_entry(1, 0, ADDRESS_NCO_FREQ, 0);
@@ -1736,6 +1801,8 @@ module chador_dif_tb;
       data = written;
     end
     shadow_nco = data;
+    $display("fabric reset sweep: 12 writes, %0d answered OKAY, %0d cut off; 24 transfers right after the release",
+             answered[RESPONSE_OKAY], answered[RESPONSE_NONE]);
   endtask
 
   // both resets at their minimum lengths, in every hclk cycle of a write
@@ -1751,15 +1818,15 @@ module chador_dif_tb;
       fork
         host.transfer(1, ADDRESS_NCO_FREQ, value, data, response);
         begin
-          @(posedge hclk);
-          repeat (offset) @(posedge hclk);
-          hresetn <= 0;
+          host.next_cycle();
+          repeat (offset) host.next_cycle();
+          hresetn = 0;
           #(real'(random_below(3000)) / 1000.0);
           core_reset_pulse(100.0);
         end
       join
-      @(posedge hclk);
-      hresetn <= 1;
+      host.next_cycle();
+      hresetn = 1;
       shadow_reset_registers();
       scratch_possible = '{0, value};
       first_read_after_reset(ADDRESS_NCO_FREQ, data);
@@ -1770,6 +1837,7 @@ module chador_dif_tb;
       first_write_after_reset(ADDRESS_NCO_FREQ, written);
       host_check(ADDRESS_NCO_FREQ, written);
     end
+    $display("both resets sweep: 8 writes, each followed by a read and a write right after the release");
   endtask
 
   task automatic test_resets();
@@ -1791,6 +1859,59 @@ module chador_dif_tb;
     end
   endtask
 
+  // One process for each test keeps the simulator's code for each small
+  // enough to compile in reasonable time.
+  bit test_started = 0;
+  bit test_finished = 0;
+
+  initial begin
+    wait (test_started);
+    if (test_name == "workload") begin
+      test_workload();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "latency") begin
+      test_latency();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "agc") begin
+      test_agc();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "host") begin
+      test_host();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name == "resets") begin
+      test_resets();
+      test_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (test_started);
+    if (test_name inside {"plan_change", "valid_bits", "profile_change", "saturation", "loops"}) begin
+      test_case(test_name);
+      test_finished = 1;
+    end
+  end
+
   // watchdog
   initial begin
     longint limit_ns;
@@ -1811,6 +1932,8 @@ module chador_dif_tb;
     $display("test %s, seed %0d, clk_core %0.4f ns, hclk %0.4f ns from %0.3f ns", test_name, seed, core_period_ns,
              host_period_ns, host_phase_ns);
 
+    clk_core = 0;
+    hclk = 0;
     fork
       forever #(core_period_ns / 2.0) clk_core = ~clk_core;
       begin
@@ -1821,12 +1944,11 @@ module chador_dif_tb;
 
     bring_up();
     case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "agc": test_agc();
-      "host": test_host();
-      "resets": test_resets();
-      "plan_change", "valid_bits", "profile_change", "saturation": test_case(test_name);
+      "workload", "latency", "agc", "host", "resets", "plan_change", "valid_bits", "profile_change", "saturation",
+      "loops": begin
+        test_started = 1;
+        wait (test_finished);
+      end
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
     wait_core_cycles(20);
