@@ -238,11 +238,13 @@ module iq_corrector (
   end
 
   // gain and phase in use
+  // The gate also opens during reset. A reset held from power-up gives the
+  // register no reset edge, so only a clock edge clears it in simulation.
   logic state_clk;
 
   clock_gate u_state_gate (
     .clk       (clk),
-    .enable    (restart || update_apply),
+    .enable    (restart || update_apply || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (state_clk)
   );

@@ -65,9 +65,11 @@ module notch_state (
     end
 
     // frequency word, read by the host from reset on
+    // The gate also opens during reset so that a reset held from power-up
+    // clears the word in simulation, where it has no reset edge.
     clock_gate u_omega_gate (
       .clk       (clk),
-      .enable    (seed_load || omega_load),
+      .enable    (seed_load || omega_load || !rst_n),
       .scan_en   (scan_en),
       .gated_clk (omega_clk)
     );

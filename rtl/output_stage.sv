@@ -196,11 +196,16 @@ module output_stage (
       held_saturated <= saturated;
     end
 
+  logic output_load;
   logic output_clk;
 
+  assign output_load = beat[3] && run && !restart;
+
+  // The gate also opens during reset, because a reset held from power-up
+  // has no edge to clear bb_i and bb_q in simulation.
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (beat[3]),
+    .enable    (output_load || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
@@ -219,8 +224,8 @@ module output_stage (
       bb_valid <= 1'b0;
       out_sat <= 1'b0;
     end else begin
-      bb_valid <= beat[3] && run && !restart;
-      out_sat <= beat[3] && run && !restart && (held_saturated || saturated);
+      bb_valid <= output_load;
+      out_sat <= output_load && (held_saturated || saturated);
     end
 
   // loop arithmetic shared by the slow and the digital-gain loop
