@@ -16,15 +16,16 @@ LIB := flow/lib
 BLOCK_DIR := flow/$(BLOCK)
 SDC := $(wildcard $(BLOCK_DIR)/*.sdc)
 
-.PHONY: views synth floorplan pdn global_place resize place cts global_route route final gds flow-check flow-check-bad signoff-early FORCE
+.PHONY: views synth floorplan pdn global_place scan resize place cts global_route route final gds flow-check flow-check-bad signoff-early FORCE
 
 views: $(FLOW_VIEWS)/stamp
 synth: $(FLOW_OUT)/1_synth.v
 floorplan: $(FLOW_OUT)/2_1_floorplan.odb
 pdn: $(FLOW_OUT)/2_2_pdn.odb
 global_place: $(FLOW_OUT)/3_1_global_place.odb
-resize: $(FLOW_OUT)/3_2_resize.odb
-place: $(FLOW_OUT)/3_3_detail_place.odb
+scan: $(FLOW_OUT)/3_2_scan.odb
+resize: $(FLOW_OUT)/3_3_resize.odb
+place: $(FLOW_OUT)/3_4_detail_place.odb
 cts: $(FLOW_OUT)/4_cts.odb
 global_route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_2_route.odb
@@ -49,8 +50,9 @@ $(eval $(call stage_key,views,$(LIB)/views.tcl))
 $(eval $(call stage_key,synth,$(FLOW_OUT)/views.key $(LIB)/synth.tcl $(BLOCK_DIR)/setup.tcl $(RTL_FILES)))
 $(eval $(call stage_key,floorplan,$(FLOW_OUT)/synth.key $(COMMON) $(LIB)/floorplan.tcl $(LIB)/scan.tcl $(BLOCK_DIR)/floorplan.tcl))
 $(eval $(call stage_key,pdn,$(FLOW_OUT)/floorplan.key $(COMMON) $(LIB)/pdn.tcl $(BLOCK_DIR)/pdn.tcl))
-$(eval $(call stage_key,global_place,$(FLOW_OUT)/pdn.key $(COMMON) $(LIB)/global_place.tcl $(LIB)/scan.tcl))
-$(eval $(call stage_key,resize,$(FLOW_OUT)/global_place.key $(COMMON) $(LIB)/resize.tcl))
+$(eval $(call stage_key,global_place,$(FLOW_OUT)/pdn.key $(COMMON) $(LIB)/global_place.tcl))
+$(eval $(call stage_key,scan,$(FLOW_OUT)/global_place.key $(COMMON) $(LIB)/scan_stitch.tcl $(LIB)/scan.tcl))
+$(eval $(call stage_key,resize,$(FLOW_OUT)/scan.key $(COMMON) $(LIB)/resize.tcl))
 $(eval $(call stage_key,detail_place,$(FLOW_OUT)/resize.key $(COMMON) $(LIB)/detail_place.tcl))
 $(eval $(call stage_key,cts,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/cts.tcl))
 $(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl))
@@ -64,34 +66,37 @@ $(FLOW_VIEWS)/stamp: $(FLOW_OUT)/views.key
 	touch $@
 
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/synth.key $(FLOW_VIEWS)/stamp
-	$(YOSYS) $(LIB)/synth.tcl -l $(FLOW_OUT)/logs/synth.log > /dev/null
+	$(YOSYS) $(LIB)/synth.tcl -l $(FLOW_OUT)/logs/synth.log
 
 $(FLOW_OUT)/2_1_floorplan.odb: $(FLOW_OUT)/floorplan.key $(FLOW_OUT)/1_synth.v
-	$(OPENROAD) $(LIB)/floorplan.tcl -log $(FLOW_OUT)/logs/floorplan.log > /dev/null
+	$(OPENROAD) $(LIB)/floorplan.tcl -log $(FLOW_OUT)/logs/floorplan.log
 
 $(FLOW_OUT)/2_2_pdn.odb: $(FLOW_OUT)/pdn.key $(FLOW_OUT)/2_1_floorplan.odb
-	$(OPENROAD) $(LIB)/pdn.tcl -log $(FLOW_OUT)/logs/pdn.log > /dev/null
+	$(OPENROAD) $(LIB)/pdn.tcl -log $(FLOW_OUT)/logs/pdn.log
 
 $(FLOW_OUT)/3_1_global_place.odb: $(FLOW_OUT)/global_place.key $(FLOW_OUT)/2_2_pdn.odb
-	$(OPENROAD) $(LIB)/global_place.tcl -log $(FLOW_OUT)/logs/global_place.log > /dev/null
+	$(OPENROAD) $(LIB)/global_place.tcl -log $(FLOW_OUT)/logs/global_place.log
 
-$(FLOW_OUT)/3_2_resize.odb: $(FLOW_OUT)/resize.key $(FLOW_OUT)/3_1_global_place.odb
-	$(OPENROAD) $(LIB)/resize.tcl -log $(FLOW_OUT)/logs/resize.log > /dev/null
+$(FLOW_OUT)/3_2_scan.odb: $(FLOW_OUT)/scan.key $(FLOW_OUT)/3_1_global_place.odb
+	$(OPENROAD) $(LIB)/scan_stitch.tcl -log $(FLOW_OUT)/logs/scan.log
 
-$(FLOW_OUT)/3_3_detail_place.odb: $(FLOW_OUT)/detail_place.key $(FLOW_OUT)/3_2_resize.odb
-	$(OPENROAD) $(LIB)/detail_place.tcl -log $(FLOW_OUT)/logs/detail_place.log > /dev/null
+$(FLOW_OUT)/3_3_resize.odb: $(FLOW_OUT)/resize.key $(FLOW_OUT)/3_2_scan.odb
+	$(OPENROAD) $(LIB)/resize.tcl -log $(FLOW_OUT)/logs/resize.log
 
-$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.key $(FLOW_OUT)/3_3_detail_place.odb
-	$(OPENROAD) $(LIB)/cts.tcl -log $(FLOW_OUT)/logs/cts.log > /dev/null
+$(FLOW_OUT)/3_4_detail_place.odb: $(FLOW_OUT)/detail_place.key $(FLOW_OUT)/3_3_resize.odb
+	$(OPENROAD) $(LIB)/detail_place.tcl -log $(FLOW_OUT)/logs/detail_place.log
+
+$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.key $(FLOW_OUT)/3_4_detail_place.odb
+	$(OPENROAD) $(LIB)/cts.tcl -log $(FLOW_OUT)/logs/cts.log
 
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/global_route.key $(FLOW_OUT)/4_cts.odb
-	$(OPENROAD) $(LIB)/global_route.tcl -log $(FLOW_OUT)/logs/global_route.log > /dev/null
+	$(OPENROAD) $(LIB)/global_route.tcl -log $(FLOW_OUT)/logs/global_route.log
 
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_route.odb
-	$(OPENROAD) $(LIB)/detail_route.tcl -log $(FLOW_OUT)/logs/detail_route.log > /dev/null
+	$(OPENROAD) $(LIB)/detail_route.tcl -log $(FLOW_OUT)/logs/detail_route.log
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.key $(FLOW_OUT)/5_2_route.odb
-	$(OPENROAD) $(LIB)/final.tcl -log $(FLOW_OUT)/logs/final.log > /dev/null
+	$(OPENROAD) $(LIB)/final.tcl -log $(FLOW_OUT)/logs/final.log
 
 # The stream holds the kit's cell and SRAM layouts, read in place.
 STREAM_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(foreach m,$(MACROS),$(FLOW_VIEWS)/$(m).lef)
@@ -100,3 +105,33 @@ STREAM_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds $(foreach 
 $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.key $(FLOW_OUT)/6_final.odb
 	$(PYTHON_EXE) $(LIB)/gds.py $(BLOCK) $(FLOW_OUT)/6_final.def $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt $@.tmp "$(STREAM_LEFS)" "$(STREAM_GDS)" > $(FLOW_OUT)/logs/gds.log
 	mv $@.tmp $@
+
+# checks on a stage database
+# The check fails on a constraint that matches nothing, an unconstrained endpoint, a macro out of place
+# and a supply pin off the grid.
+STAGE_CHECK_DB ?= $(FLOW_OUT)/3_2_scan.odb
+.PHONY: stage-check
+stage-check: $(STAGE_CHECK_DB)
+	CHECK_STAGE_DB=$(STAGE_CHECK_DB) $(OPENROAD) $(LIB)/check_stage.tcl -log $(FLOW_OUT)/logs/stage_check.log
+
+# sign-off
+SIGNOFF := signoff run signoff/$(BLOCK).toml
+SIGNOFF_JOBS ?= 8
+.PHONY: signoff-function signoff-early signoff-full
+
+signoff-function:
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
+
+signoff-early: $(FLOW_OUT)/3_2_scan.odb
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) --early $(FLOW_OUT)/3_2_scan.odb
+
+# continuous integration: function, the flow through global placement, early constraints and the
+# floorplan targets
+.PHONY: ci
+ci: signoff-function
+	$(MAKE) scan
+	$(MAKE) stage-check
+	$(MAKE) signoff-early
+	$(MAKE) check-floorplan_targets-ci check-floorplan_targets-bad-ci
+
+-include mk/checks.mk

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work, by readers who had no part in writing it and who worked concrete cases through it. A second reading of the plan followed with three more cases. Every finding below was fixed in the specification before the RTL was written. The last column names the bench run (``test=...``, see :doc:`verification`) or the flow step that shows the case.
+Each finding below is a concrete case worked through the plan against the requirements. Rows R1 to R13 come from the first reading, S1 to S3 from a second one. Every finding was fixed in the specification before the RTL was written. The last column names the testbench run (``test=...``) or the flow step that shows the case.
 
 .. list-table::
    :header-rows: 1

@@ -343,7 +343,7 @@ Power grid
 
 The grid has met1 rails, met4 straps running north and south and met5 straps running east and west. Macro grids join each SRAM's ring to met5. Signals use met1 to met4 only. The chip's straps join the met5 straps at the west and east die edges, so each supply is fed at both ends of every met5 strap.
 
-Static drop must stay within 3% of 1.60 V per rail, 48 mV, with each SRAM counted at 5 mW. The macros draw 35 mW, and the logic is estimated at about 25 mW at 80 MHz, so each rail carries about 38 mA at the slow corner's voltage. A met5 strap of length L fed at both ends with its current spread evenly drops I·R/8 at its middle. With twelve straps a net, each carries about 3.2 mA. At 0.0285 ohm a square, a strap 1.6 um wide and 3,012 um long has 54 ohm, which gives a drop of 21 mV, 1.3% of the supply, and leaves the rest of the budget for met4, the vias and the rails. The grid's figures are taken from the sign-off run, not from this estimate.
+Static drop must stay within 3% of the supply per rail, judged at the typical corner (1.80 V), so 54 mV, with each SRAM counted at 5 mW. The macros draw 35 mW, and the logic is estimated at about 25 mW at 80 MHz, so each rail carries about 33 mA. A met5 strap of length L fed at both ends with its current spread evenly drops I·R/8 at its middle. With twelve straps a net, each carries about 2.8 mA. At 0.0285 ohm a square, a strap 1.6 um wide and 3,012 um long has 54 ohm, which gives a drop of 19 mV, 1.1% of the supply, and leaves the rest of the budget for met4, the vias and the rails. The grid's figures are taken from the sign-off run, not from this estimate.
 
 Timing plan
 -----------

@@ -1,5 +1,5 @@
 source flow/lib/open.tcl
-load_stage $out/3_3_detail_place.odb
+load_stage $out/3_4_detail_place.odb
 estimate_parasitics -placement
 
 # trees for both clocks

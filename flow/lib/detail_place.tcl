@@ -1,5 +1,5 @@
 source flow/lib/open.tcl
-load_stage $out/3_2_resize.odb
+load_stage $out/3_3_resize.odb
 
 # legal placement
 # conb_1 beside some cells breaks npc.2 in the kit's rules, so it keeps a site free on each side.
@@ -8,4 +8,4 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
-save_stage 3_3_detail_place
+save_stage 3_4_detail_place

@@ -1,5 +1,4 @@
 source flow/lib/open.tcl
-source flow/lib/scan.tcl
 load_stage $out/2_2_pdn.odb
 
 # ports get buffers next to their pins
@@ -7,9 +6,5 @@ buffer_ports
 
 # timing-driven global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
-estimate_parasitics -placement
-
-# scan chains by placement
-stitch_scan_chains $scan_chains $host_clock $core_clock $lockup_cell
 estimate_parasitics -placement
 save_stage 3_1_global_place

@@ -50,6 +50,8 @@ proc load_stage {odb} {
 # The database goes to its final name only when the stage's checks pass, so that make reruns a failed stage.
 proc save_stage {name} {
     global out
+    # cells added by the stage join the supply nets
+    global_connect
     set banned [banned_count]
     report_stage $name
     if {$banned > 0} {
@@ -95,8 +97,8 @@ proc report_units {{depth 1}} {
         if {[$master isBlock] || [is_physical_only $master]} continue
         set unit [unit_of [$inst getName] $depth]
         dict incr count $unit
-        dict set area $unit [expr {[dict exists $area $unit] ? [dict get $area $unit] : 0} \
-            + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]]
+        set previous [expr {[dict exists $area $unit] ? [dict get $area $unit] : 0.0}]
+        dict set area $unit [expr {$previous + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
     puts [format "%-48s %8s %12s" "unit (depth $depth)" cells area_um2]
     set total 0
@@ -131,10 +133,13 @@ proc design_areas {} {
 proc report_worst_paths {{count 20}} {
     puts "worst setup endpoints"
     puts [format "%9s  %-60s %-60s %s" slack startpoint endpoint unit]
-    foreach path [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
+    set sorted [lsort -real -index 0 [lmap path $paths {list [get_property $path slack] $path}]]
+    foreach item [lrange $sorted 0 [expr {$count - 1}]] {
+        set path [lindex $item 1]
         set start [get_full_name [get_property $path startpoint]]
         set end [get_full_name [get_property $path endpoint]]
-        puts [format "%9.3f  %-60s %-60s %s" [get_property $path slack] $start $end [unit_of $end 3]]
+        puts [format "%9.3f  %-60s %-60s %s" [lindex $item 0] $start $end [unit_of $end 3]]
     }
 }
 

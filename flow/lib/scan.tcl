@@ -131,7 +131,7 @@ proc buffered_input_net {name} {
     }
     set net [$bterm getNet]
     set loads [$net getITerms]
-    if {[llength $loads] == 1 && [string match *buf_* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match *buf_* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
         return [[[[lindex $loads 0] getInst] findITerm X] getNet]
     }
     if {[llength $loads] > 0} {
@@ -157,7 +157,7 @@ proc free_output_port {name} {
     $bterm connect $net
     set terms [$old getITerms]
     if {[llength [$old getBTerms]] == 0 && [llength $terms] == 1
-        && [string match *conb_1 [[[lindex $terms 0] getInst] getMaster] getName]]} {
+        && [string match *conb_1 [[[[lindex $terms 0] getInst] getMaster] getName]]} {
         odb::dbInst_destroy [[lindex $terms 0] getInst]
         odb::dbNet_destroy $old
     }
@@ -172,7 +172,7 @@ proc stitch_scan_chains {count host_clock core_clock lockup_cell} {
     set domain_of {}
     foreach clock [list $host_clock $core_clock] {
         foreach reg [all_registers -clock $clock -edge_triggered] {
-            dict set domain_of [get_full_name $reg] $clock
+            dict set domain_of [[sta::sta_to_db_inst $reg] getName] $clock
         }
     }
     set host {}
