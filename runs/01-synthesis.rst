@@ -1,55 +1,86 @@
-Run 01: first synthesis and the lane count
-==========================================
+Run 01: synthesis, multiplier mapping and the lane count
+========================================================
 
-Synthesis of commit ``eb6b4d0`` (flow/lib/synth.tcl with the flow's speed script for ABC) gave 77,000 cells,
-twice the planned 38,000. The multipliers were mapped to XOR, XNOR and AOI gates, and ABC added about 5,900
-buffers. Mapping the compressor trees onto the kit's full and half adders (``extract_fa`` and the platform's adder
-map ahead of the fine stage) gave 69,692 cells at 2% more area. A run with the flow's area script gave 115,395
-cells and was dropped. The buffers are removed again at the floorplan, so the core is sized on logic.
+Three mappings of the same RTL were compared. The first synthesis (Booth recoding, the flow's speed script for
+ABC) gave 77,000 cells. Mapping the Booth compressor trees onto the kit's full and half adders gave 69,692 cells,
+but the placed run then missed timing by 7.1 ns, on ripple chains through ``fa_1`` and ``xnor2`` cells that ABC cannot
+restructure:
 
-.. list-table:: cells by unit, ``LANES`` = 6, commit ``8129c6f`` (``scripts/unit_counts.py``)
+.. code-block:: text
+
+   2  0.008  0.118  0.684   7.978 v u_notch.u_datapath.stage3_cos_d_i_high[6]$_DFF_P__D_..._xnor2_1_Y_A...
+   2  0.008  0.118  0.684   8.662 v u_notch.u_datapath.stage3_cos_d_i_high[7]$_DFF_P__D_..._xnor2_1_Y_A...
+   ...
+   1  0.003  0.101  0.229  18.696 v u_notch.u_datapath.stage3_cos_d_i_high[21]$_DFF_P__D_..._xnor2_1_Y/Y
+
+A registered 16 by 8 product, the multiplier of the FIR lanes and the notch datapath, was then mapped alone and
+timed at ss_100C_1v60 without wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mapping
+     - Cells
+     - Arrival (ns)
+   * - Booth, kit full adders, plain ABC
+     - 535
+     - 13.68
+   * - Booth, plain ABC
+     - 540
+     - 10.63
+   * - Booth, speed script
+     - 931
+     - 7.87
+   * - Partial-product array, speed script
+     - 800
+     - 7.51
+
+The flow now maps multipliers as plain arrays with the speed script. The whole block then has 74,572 cells and
+602,000 um2 of cells, the smallest area of the three full runs.
+
+.. list-table:: cells by unit at ``LANES`` = 6 (``scripts/unit_counts.py`` on the synthesis report; wrappers count one cell each)
    :header-rows: 1
 
    * - Unit
      - Planned
      - Measured
-   * - NCO mixer (with its sine table)
+   * - NCO mixer with its sine table
      - 3,500
-     - 4,515
+     - 4,806
    * - CIC decimator
      - 3,500
      - 4,016
    * - IQ estimator and corrector
      - 3,500
-     - 3,642
+     - 3,823
    * - Notch bank (datapath, state, seeder)
      - 9,000
-     - 15,600
+     - 17,903
    * - FIR engine, three pairs
      - 12,000
-     - 33,135
+     - 34,923
    * - Fast AGC
-     - 3,000 (all AGC)
-     - 1,918
+     - 3,000 for all loops
+     - 2,141
    * - Output stage with slow AGC and digital gain
      - 500
-     - 3,826
+     - 3,944
    * - Registers, profile rule and host bridge
      - 2,500
-     - 3,067
+     - 3,043
    * - AHB-Lite slave
      - 500
      - 206
    * - Total
      - 38,000
-     - 69,933
+     - 74,813
 
-The count grows with the lanes, so ``LANES`` = 6, the smallest allowed value, comes nearest 38,000. One FIR
-lane costs about 5,150 cells (two 16 by 16 multipliers of 1,750 cells, two accumulators and two output scalers), and
-a pair adds 790 cells of sequencer. From these figures ``LANES`` = 7 would give about 75,900 cells and ``LANES``
-= 8 about 81,000. Those two are estimates from the unit counts; the RTL was not synthesized with them, and the
-four-pair floorplan was not drawn in the flow.
+The count grows with the lanes, so ``LANES`` = 6, the smallest value allowed, comes nearest 38,000. One FIR lane
+costs about 5,400 cells (two 16 by 16 products split into pipelined 16 by 8 halves, two 40-bit accumulators and
+two output scalers), and a pair adds about 800 cells of sequencer. ``LANES`` = 7 would give about 81,000 cells and
+``LANES`` = 8 about 86,000. Those two are estimates from the unit counts: the RTL was not synthesized with them,
+and the four-pair floorplan was not drawn in the flow.
 
-The FIR lanes and the notch datapath are larger than planned because each 16 by 16 product is split into two
-pipelined 16 by 8 halves, and the notch datapath has eight of them for its complex products and two for the LMS
-error. The size stays within the specification's ceiling of 76,000 cells.
+The notch datapath is twice its plan because it computes its complex products with eight split multipliers and
+the LMS error with four more, all in one pipelined pass per cycle. The specification's size check allows 1.5 times
+its 76,000-cell ceiling in the synthesized netlist, buffers and ties aside.

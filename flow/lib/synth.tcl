@@ -27,14 +27,10 @@ hierarchy -check -top $top
 # generic synthesis, one module at a time
 # Units stay apart until mapping, so that equal registers of the lanes are not merged into one
 # flop for the whole die, and the cell count of each unit can be reported.
-synth -top $top -booth -run :fine
-
-# adders
-# The multipliers' compressor trees go onto the kit's full and half adders, which cut the first netlist
-# from 77,000 to 70,000 cells at 2% more area.
-extract_fa
-techmap -map $::env(FLOW_HOME)/platforms/sky130hd/cells_adders_hd.v
-synth -top $top -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+# Multipliers stay plain partial-product arrays for ABC to restructure. Booth recoding, and the kit's
+# full adders in particular, left ripple chains that ABC cannot break: a 16 by 8 product took 10.6 and
+# 13.7 ns at the slow corner, against 7.5 ns this way, for fewer cells than Booth with the speed script.
+synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt -purge
 yosys rename -wire t:*DFF*
 
