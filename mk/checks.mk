@@ -1,0 +1,150 @@
+CHECKS_OUT ?= build/checks
+CHECK_RUN := scripts/run_check.sh
+EXPECT_FAIL := scripts/expect_fail.sh
+CHECK_OPENROAD := openroad -no_splash -exit
+CHECK_NETLIST ?= $(FLOW_OUT)/1_synth.v
+CHECK_FLOORPLAN_DB ?= $(FLOW_OUT)/2_1_floorplan.odb
+CHECK_PLACED_DB ?= $(firstword $(wildcard $(FLOW_OUT)/3_4_detail_place.odb $(FLOW_OUT)/3_3_resize.odb \
+    $(FLOW_OUT)/3_2_scan.odb $(FLOW_OUT)/2_2_pdn.odb) $(FLOW_OUT)/3_4_detail_place.odb)
+CHECK_CTS_DB ?= $(FLOW_OUT)/4_cts.odb
+CHECK_ROUTED_DB ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_2_route.odb) $(FLOW_OUT)/5_2_route.odb)
+CHECK_SCAN_DB ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_2_route.odb $(FLOW_OUT)/4_cts.odb \
+    $(FLOW_OUT)/3_4_detail_place.odb $(FLOW_OUT)/3_3_resize.odb $(FLOW_OUT)/3_2_scan.odb) $(FLOW_OUT)/3_2_scan.odb)
+CHECK_RCX_RULES ?= $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+CHECK_NAMES := reset_x macro_inputs banned_cells floorplan_targets hold_share clock_report rcx_rules scan_shift
+
+.PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -bad,$(addprefix check-,$(CHECK_NAMES))) \
+    check-floorplan_targets-ci check-floorplan_targets-bad-ci check-hold_share-fabricated rcx-timing
+
+checks: $(addprefix check-,$(CHECK_NAMES))
+checks-bad: $(addsuffix -bad,$(addprefix check-,$(CHECK_NAMES)))
+
+$(CHECKS_OUT):
+	mkdir -p $@
+
+# reset
+# The bad case drops the reset of CTRL from a copy of the register file.
+CHECK_RESET_X_RTL := $(CHECKS_OUT)/reset_x_bad/core_regs.sv
+
+check-reset_x: | $(CHECKS_OUT)
+	$(CHECK_RUN) RESET_X 600 $(CHECKS_OUT)/reset_x.log scripts/check_reset_x.sh $(CHECKS_OUT)/reset_x $(RTL_FILES)
+
+check-reset_x-bad: | $(CHECKS_OUT)
+	mkdir -p $(dir $(CHECK_RESET_X_RTL))
+	sed "/^      control <= '0;$$/d" rtl/core_regs.sv > $(CHECK_RESET_X_RTL)
+	test $$(diff rtl/core_regs.sv $(CHECK_RESET_X_RTL) | grep -c '^<') -eq 1
+	$(EXPECT_FAIL) "unknown outputs or reads" $(CHECK_RUN) RESET_X 600 $(CHECKS_OUT)/reset_x_bad.log \
+	    scripts/check_reset_x.sh $(CHECKS_OUT)/reset_x_bad $(subst rtl/core_regs.sv,$(CHECK_RESET_X_RTL),$(RTL_FILES))
+
+# registers into the SRAMs
+check-macro_inputs: | $(CHECKS_OUT)
+	CHECK_NETLIST=$(CHECK_NETLIST) $(CHECK_RUN) MACRO_INPUTS 300 $(CHECKS_OUT)/macro_inputs.log \
+	    $(CHECK_OPENROAD) scripts/check_macro_inputs.tcl
+
+check-macro_inputs-bad: | $(CHECKS_OUT)
+	python3 scripts/make_bad_netlist.py async_flop $(CHECK_NETLIST) $(CHECKS_OUT)/macro_inputs_bad.v
+	CHECK_NETLIST=$(CHECKS_OUT)/macro_inputs_bad.v $(EXPECT_FAIL) "asynchronous set or clear drive SRAM inputs" \
+	    $(CHECK_RUN) MACRO_INPUTS 300 $(CHECKS_OUT)/macro_inputs_bad.log $(CHECK_OPENROAD) scripts/check_macro_inputs.tcl
+
+# banned cells, on the netlist and on the placed database
+check-banned_cells: | $(CHECKS_OUT)
+	CHECK_DESIGN=$(CHECK_NETLIST) $(CHECK_RUN) BANNED_CELLS 300 $(CHECKS_OUT)/banned_cells.log \
+	    $(CHECK_OPENROAD) scripts/check_banned_cells.tcl
+	CHECK_DESIGN=$(CHECK_PLACED_DB) $(CHECK_RUN) BANNED_CELLS 300 $(CHECKS_OUT)/banned_cells_odb.log \
+	    $(CHECK_OPENROAD) scripts/check_banned_cells.tcl
+
+check-banned_cells-bad: | $(CHECKS_OUT)
+	python3 scripts/make_bad_netlist.py banned_cell $(CHECK_NETLIST) $(CHECKS_OUT)/banned_cells_bad.v
+	CHECK_DESIGN=$(CHECKS_OUT)/banned_cells_bad.v $(EXPECT_FAIL) "1 banned cells in" \
+	    $(CHECK_RUN) BANNED_CELLS 300 $(CHECKS_OUT)/banned_cells_bad.log $(CHECK_OPENROAD) scripts/check_banned_cells.tcl
+
+# floorplan
+# The CI builds the flow up to the scan stage, so its targets take that database.
+define floorplan_check
+	CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_DB=$(1) $(CHECK_RUN) FLOORPLAN_TARGETS 300 $(CHECKS_OUT)/floorplan.log \
+	    $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+endef
+
+define floorplan_check_bad
+	BAD_KIND=rotate_macro BAD_SOURCE=$(1) BAD_TARGET=$(CHECKS_OUT)/floorplan_bad.odb \
+	    $(CHECK_OPENROAD) scripts/make_bad_database.tcl > $(CHECKS_OUT)/floorplan_bad_make.log 2>&1
+	CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB) CHECK_DB=$(CHECKS_OUT)/floorplan_bad.odb $(EXPECT_FAIL) "orientation" \
+	    $(CHECK_RUN) FLOORPLAN_TARGETS 300 $(CHECKS_OUT)/floorplan_bad.log $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+endef
+
+check-floorplan_targets: | $(CHECKS_OUT)
+	$(call floorplan_check,$(CHECK_PLACED_DB))
+
+check-floorplan_targets-bad: | $(CHECKS_OUT)
+	$(call floorplan_check_bad,$(CHECK_PLACED_DB))
+
+check-floorplan_targets-ci: | $(CHECKS_OUT)
+	$(call floorplan_check,$(FLOW_OUT)/3_2_scan.odb)
+
+check-floorplan_targets-bad-ci: | $(CHECKS_OUT)
+	$(call floorplan_check_bad,$(FLOW_OUT)/3_2_scan.odb)
+
+# hold buffers
+# Until the tree exists, the fabricated cases add buffers named as the hold repair names them.
+CHECK_HOLD_SOURCE ?= $(firstword $(wildcard $(CHECK_CTS_DB)) $(CHECK_PLACED_DB))
+
+check-hold_share: | $(CHECKS_OUT)
+	CHECK_DB=$(CHECK_CTS_DB) $(CHECK_RUN) HOLD_SHARE 300 $(CHECKS_OUT)/hold_share.log \
+	    $(CHECK_OPENROAD) scripts/check_hold_share.tcl
+
+check-hold_share-fabricated: | $(CHECKS_OUT)
+	BAD_KIND=hold_buffers BAD_SHARE=0.03 BAD_SOURCE=$(CHECK_HOLD_SOURCE) BAD_TARGET=$(CHECKS_OUT)/hold_share_fabricated.odb \
+	    $(CHECK_OPENROAD) scripts/make_bad_database.tcl > $(CHECKS_OUT)/hold_share_fabricated_make.log 2>&1
+	CHECK_DB=$(CHECKS_OUT)/hold_share_fabricated.odb $(CHECK_RUN) HOLD_SHARE 300 $(CHECKS_OUT)/hold_share_fabricated.log \
+	    $(CHECK_OPENROAD) scripts/check_hold_share.tcl
+
+check-hold_share-bad: | $(CHECKS_OUT)
+	BAD_KIND=hold_buffers BAD_SHARE=0.09 BAD_SOURCE=$(CHECK_HOLD_SOURCE) BAD_TARGET=$(CHECKS_OUT)/hold_share_bad.odb \
+	    $(CHECK_OPENROAD) scripts/make_bad_database.tcl > $(CHECKS_OUT)/hold_share_bad_make.log 2>&1
+	CHECK_DB=$(CHECKS_OUT)/hold_share_bad.odb $(EXPECT_FAIL) "of the cell area, limit 8%" \
+	    $(CHECK_RUN) HOLD_SHARE 300 $(CHECKS_OUT)/hold_share_bad.log $(CHECK_OPENROAD) scripts/check_hold_share.tcl
+
+# clock trees
+# The bad case clocks one ADC capture register through eight extra buffers.
+check-clock_report: | $(CHECKS_OUT)
+	CHECK_DB=$(CHECK_CTS_DB) $(CHECK_RUN) CLOCK_REPORT 300 $(CHECKS_OUT)/clock_report.log \
+	    $(CHECK_OPENROAD) scripts/check_clock_report.tcl
+
+check-clock_report-bad: | $(CHECKS_OUT)
+	BAD_KIND=clock_detour BAD_SOURCE=$(CHECK_CTS_DB) BAD_TARGET=$(CHECKS_OUT)/clock_report_bad.odb \
+	    $(CHECK_OPENROAD) scripts/make_bad_database.tcl > $(CHECKS_OUT)/clock_report_bad_make.log 2>&1
+	CHECK_DB=$(CHECKS_OUT)/clock_report_bad.odb $(EXPECT_FAIL) "further from the mean clock arrival" \
+	    $(CHECK_RUN) CLOCK_REPORT 300 $(CHECKS_OUT)/clock_report_bad.log $(CHECK_OPENROAD) scripts/check_clock_report.tcl
+
+# extraction rules with 12% more capacitance on met1 to met4
+CHECK_RCX_SCALED := $(CHECKS_OUT)/rcx/rcx_patterns_cap112.rules
+CHECK_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+
+check-rcx_rules: | $(CHECKS_OUT)
+	mkdir -p $(dir $(CHECK_RCX_SCALED))
+	$(CHECK_RUN) RCX_RULES 120 $(CHECKS_OUT)/rcx_rules.log \
+	    python3 scripts/scale_rcx_rules.py --rules $(CHECK_RCX_RULES) --tech-lef $(CHECK_TECH_LEF) --out $(CHECK_RCX_SCALED)
+
+check-rcx_rules-bad: | $(CHECKS_OUT)
+	mkdir -p $(CHECKS_OUT)/rcx
+	awk '/^Metal [2-5] /{skip=1} /^Metal [16] /{skip=0} !skip' $(CHECK_RCX_RULES) > $(CHECKS_OUT)/rcx/no_met1_met4.rules
+	$(EXPECT_FAIL) "no capacitance table to scale" $(CHECK_RUN) RCX_RULES 120 $(CHECKS_OUT)/rcx_rules_bad.log \
+	    python3 scripts/scale_rcx_rules.py --rules $(CHECKS_OUT)/rcx/no_met1_met4.rules --tech-lef $(CHECK_TECH_LEF) \
+	    --out $(CHECKS_OUT)/rcx/no_met1_met4_scaled.rules
+
+rcx-timing: check-rcx_rules
+	CHECK_DB=$(CHECK_ROUTED_DB) RCX_RULES_SCALED=$(CHECK_RCX_SCALED) RCX_SPEF=$(CHECKS_OUT)/rcx/chador_dif_cap112.spef \
+	    $(CHECK_RUN) RCX_TIMING 1800 $(CHECKS_OUT)/rcx_timing.log $(CHECK_OPENROAD) scripts/rcx_timing.tcl
+
+# scan shift
+check-scan_shift: | $(CHECKS_OUT)
+	$(CHECK_RUN) SCAN_SHIFT 900 $(CHECKS_OUT)/scan_shift.log scripts/check_scan_shift.sh $(CHECKS_OUT)/scan_shift $(CHECK_SCAN_DB)
+
+check-scan_shift-bad: | $(CHECKS_OUT)
+	mkdir -p $(CHECKS_OUT)/scan_shift_bad
+	NETLIST_DB=$(CHECK_SCAN_DB) NETLIST_OUT=$(CHECKS_OUT)/scan_shift_bad/scan.v \
+	    $(CHECK_OPENROAD) scripts/write_netlist.tcl > $(CHECKS_OUT)/scan_shift_bad/write_netlist.log 2>&1
+	python3 scripts/make_bad_netlist.py cut_chain $(CHECKS_OUT)/scan_shift_bad/scan.v $(CHECKS_OUT)/scan_shift_bad/cut.v
+	$(EXPECT_FAIL) "pattern not intact" $(CHECK_RUN) SCAN_SHIFT 900 $(CHECKS_OUT)/scan_shift_bad.log \
+	    scripts/check_scan_shift.sh $(CHECKS_OUT)/scan_shift_bad $(CHECKS_OUT)/scan_shift_bad/cut.v
