@@ -54,3 +54,9 @@ scheme = "synchroniser"
 from = ["hresetn"]
 modes = ["func"]
 reason = "hresetn is timed as a synchronous input of hclk and also reaches the core side through a synchronizer"
+
+# coverage
+[[coverage.exclude]]
+module = "ahb_slave"
+text = ["default: begin"]
+reason = "the state register leaves reset as IDLE and every transition names one of the six states, so codes 6 and 7 are never reached"

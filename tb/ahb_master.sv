@@ -40,6 +40,7 @@ module ahb_master
   int          error_count = 0;
   longint      cycle = 0;
   int          longest_wait = 0;
+  int          wait_limit = WAIT_LIMIT;
 
   // another slave on the same bus, which stalls its own data phases
   logic        other_owner = 0;
@@ -129,8 +130,8 @@ module ahb_master
           $display("ERROR: %0.3f ns: AHB response is unknown", $realtime);
           error_count++;
         end
-        if (slave_waits > WAIT_LIMIT) begin
-          $display("ERROR: %0.3f ns: AHB data phase longer than %0d cycles", $realtime, WAIT_LIMIT);
+        if (slave_waits > wait_limit) begin
+          $display("ERROR: %0.3f ns: AHB data phase longer than %0d cycles", $realtime, wait_limit);
           error_count++;
         end
       end

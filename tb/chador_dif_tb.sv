@@ -202,7 +202,8 @@ module chador_dif_tb;
     longint edge_number;
     logic [31:0] bb_word;
 
-    edge_number = rst_core_n ? edge_count + 1 : 0;
+    // with scan_mode high the core leaves reset without the synchronizer's two edges
+    edge_number = rst_core_n ? edge_count + 1 : scan_mode ? 2 : 0;
     edge_count <= edge_number;
     adc_data <= 12'(model_sample(edge_number - 2));
     bb_word = {bb_q, bb_i};
@@ -523,15 +524,15 @@ module chador_dif_tb;
   endtask
 
   // An untimed stop: the response of the write comes after it applied.
-  task automatic stop_datapath();
-    host_write(ADDRESS_CTRL, 0);
+  task automatic stop_datapath(input int value = 0);
+    host_write(ADDRESS_CTRL, value);
     if (applied_ctrl & CTRL_ENABLE) begin
       run_stop_sample = current_sample();
       wait_core_cycles(STOP_SLACK);
       outputs_forbidden = 1;
       run_ctrl &= ~CTRL_ENABLE;
     end
-    applied_ctrl = 0;
+    applied_ctrl = value;
     schedule_sample.delete();
     schedule_value.delete();
     schedule_restart.delete();
@@ -1017,6 +1018,78 @@ module chador_dif_tb;
   endtask
 
   // latency: impulses at every phase of the output period, for each profile
+  task automatic impulse_run(input int value, inout int worst);
+    int profile;
+    int period;
+    int tail;
+    longint base;
+    longint newest[$];
+    string name;
+    profile = ctrl_profile(value);
+    name = $sformatf("latency profile %0d", profile);
+    if ((value & (CTRL_IQ_TRACK | CTRL_NOTCH_ON | CTRL_DGAIN_LOOP)) != 0) begin
+      fail($sformatf("latency: CTRL %08h leaves tracking on", value));
+    end
+    if (!shadow_profile_valid(profile)) fail($sformatf("latency: profile %0d is not valid", profile));
+    prepare_reference(profile);
+    period = reference.total_decimation();
+    tail = 8 * (6 + 2 * (reference.length[0] + 2 * reference.decimation[0]) +
+                2 * reference.decimation[0] * (reference.length[1] + 2 * reference.decimation[1]) +
+                2 * reference.decimation[0] * reference.decimation[1] * (reference.length[2] +
+                2 * reference.decimation[2]));
+    stream_sample.delete();
+    for (int sample = 0; sample < 37 * period + tail; sample++) stream_sample.push_back(0);
+    for (int impulse = 0; impulse < period; impulse++) stream_sample[37 * impulse] = impulse % 2 ? -2048 : 2047;
+    reference.run(stream_sample);
+    base = current_sample() + 150;
+    stream_base = base;
+    absolute_newest(base, reference.output_newest, newest);
+    start_outputs(name, reference.output_word, newest);
+    timed_change(base, value);
+    wait_outputs(base + stream_sample.size() + 3 + 60000);
+    stop_datapath();
+    collect_outputs = 0;
+    void'(check_segments());
+    if (segment_latency_max.size() > 0 && segment_latency_max[0] >= 0) begin
+      $display("latency: profile %0d, output period %0d, %0d impulses, latency %0d to %0d cycles", profile, period,
+               period, segment_latency_min[0], segment_latency_max[0]);
+      if (segment_latency_max[0] - segment_latency_min[0] > worst) worst = segment_latency_max[0] -
+                                                                            segment_latency_min[0];
+    end else begin
+      fail($sformatf("latency: no outputs for profile %0d", profile));
+    end
+    $display("case %s: %0d outputs compared, %0d mismatches", name, expected_output.size(), mismatch_count);
+  endtask
+
+  // every window at its limit of 128 words, lane b held for 128 cycles
+  task automatic load_long_profile(input int profile);
+    int decimation[3] = '{8, 1, 1};
+    int length[3] = '{120, 127, 127};
+    int shift[3] = '{14, 15, 15};
+    int address[$];
+    int data[$];
+    int expected[$];
+    for (int stage = 0; stage < 3; stage++) begin
+      int taps[128];
+      for (int tap = 0; tap < length[stage]; tap++) begin
+        taps[tap] = 180 + (tap * 37 + 11 * stage) % 97 - (tap % 7 == 3 ? 260 : 0);
+      end
+      for (int w = 0; w < 128; w++) begin
+        int low;
+        int high;
+        low = w < length[stage] ? taps[length[stage] - 1 - w] : 0;
+        high = w >= decimation[stage] ? taps[length[stage] - 1 - w + decimation[stage]] : 0;
+        address.push_back(coefficient_address(stage, 128 * profile + w));
+        data.push_back({16'(high), 16'(low)});
+        expected.push_back(RESPONSE_OKAY);
+      end
+      address.push_back(stage_cfg_address(profile, stage));
+      data.push_back((shift[stage] << 16) | (length[stage] << 4) | decimation[stage]);
+      expected.push_back(RESPONSE_OKAY);
+    end
+    host_write_list(address, data, expected);
+  endtask
+
   task automatic test_latency();
     int worst;
     worst = 0;
@@ -1024,51 +1097,11 @@ module chador_dif_tb;
     if (!load_case("latency")) return;
     stop_datapath();
     case_setup(0);
-    foreach (case_event_value[index]) begin
-      int value;
-      int profile;
-      int period;
-      int tail;
-      longint base;
-      longint newest[$];
-      string name;
-      value = case_event_value[index] | CTRL_ENABLE;
-      profile = ctrl_profile(value);
-      name = $sformatf("latency profile %0d", profile);
-      if ((value & (CTRL_IQ_TRACK | CTRL_NOTCH_ON | CTRL_DGAIN_LOOP)) != 0) begin
-        fail($sformatf("latency: CTRL %08h leaves tracking on", value));
-      end
-      if (!shadow_profile_valid(profile)) fail($sformatf("latency: profile %0d is not valid", profile));
-      prepare_reference(profile);
-      period = reference.total_decimation();
-      tail = 8 * (6 + 2 * (reference.length[0] + 2 * reference.decimation[0]) +
-                  2 * reference.decimation[0] * (reference.length[1] + 2 * reference.decimation[1]) +
-                  2 * reference.decimation[0] * reference.decimation[1] * (reference.length[2] +
-                  2 * reference.decimation[2]));
-      stream_sample.delete();
-      for (int sample = 0; sample < 37 * period + tail; sample++) stream_sample.push_back(0);
-      for (int impulse = 0; impulse < period; impulse++) stream_sample[37 * impulse] = impulse % 2 ? -2048 : 2047;
-      reference.run(stream_sample);
-      base = current_sample() + 150;
-      stream_base = base;
-      absolute_newest(base, reference.output_newest, newest);
-      start_outputs(name, reference.output_word, newest);
-      timed_change(base, value);
-      wait_outputs(base + stream_sample.size() + 3 + 60000);
-      stop_datapath();
-      collect_outputs = 0;
-      void'(check_segments());
-      if (segment_latency_max.size() > 0 && segment_latency_max[0] >= 0) begin
-        $display("latency: profile %0d, output period %0d, %0d impulses, latency %0d to %0d cycles", profile, period,
-                 period, segment_latency_min[0], segment_latency_max[0]);
-        if (segment_latency_max[0] - segment_latency_min[0] > worst) worst = segment_latency_max[0] -
-                                                                              segment_latency_min[0];
-      end else begin
-        fail($sformatf("latency: no outputs for profile %0d", profile));
-      end
-      $display("case %s: %0d outputs compared, %0d mismatches", name, expected_output.size(), mismatch_count);
-    end
+    foreach (case_event_value[index]) impulse_run(case_event_value[index] | CTRL_ENABLE, worst);
     if (case_event_value.size() < 4) fail("latency: fewer than four profiles");
+
+    load_long_profile(0);
+    impulse_run(CTRL_ENABLE, worst);
     if (error_count == 0) $display("FIGURE latency_spread_cycles %0d", worst);
   endtask
 
@@ -1143,6 +1176,7 @@ module chador_dif_tb;
     else if (agc_latency_worst > 8) fail($sformatf("agc: VGA step %0d cycles after its window, limit 8",
                                                   agc_latency_worst));
     else if (error_count == 0) $display("FIGURE agc_latency_cycles %0d", agc_latency_worst);
+    check_sticky_bit("agc_fast", 32'h8);
 
     // the loop's own equilibrium: 0.5 dB per code, 600 full-scale-relative at code 80
     for (int code = 0; code < 128; code++) loop_model_scale[code] = 600.0 * $pow(10.0, real'(code - 80) / 40.0);
@@ -1171,12 +1205,23 @@ module chador_dif_tb;
   endtask
 
   // test cases compared bit for bit
+  // a sticky STATUS bit raises irq through its mask and clears alone
+  task automatic check_sticky_bit(input string name, input int bit_mask);
+    logic [31:0] status;
+    host_read(ADDRESS_STATUS, status);
+    if ((status & bit_mask) == 0) fail($sformatf("%s: STATUS %08h, expected bit %08h set", name, status, bit_mask));
+    host_write(ADDRESS_IRQ_MASK, bit_mask);
+    wait_irq(1, 12);
+    host_write(ADDRESS_STATUS, bit_mask);
+    wait_irq(0, 12);
+    host_check(ADDRESS_STATUS, status & ~bit_mask, 32'h3F);
+    host_write(ADDRESS_IRQ_MASK, 0);
+  endtask
+
   task automatic test_case(input string name);
     run_case(name);
     if (name == "saturation") begin
-      logic [31:0] status;
-      host_read(ADDRESS_STATUS, status);
-      if ((status & 7) == 0) fail($sformatf("saturation: STATUS %08h shows no saturation", status));
+      for (int index = 0; index < 3; index++) check_sticky_bit(name, 1 << index);
     end
   endtask
 
@@ -1326,6 +1371,7 @@ module chador_dif_tb;
     longint base;
     logic [15:0] unmapped[16] = '{16'h0034, 16'h0038, 16'h003C, 16'h0054, 16'h0058, 16'h007C, 16'h00D0, 16'h00FC,
                                   16'h0100, 16'h1FFC, 16'h2400, 16'h3FFC, 16'h5800, 16'h6000, 16'h8000, 16'hFFFC};
+    int bad_stage_cfg[5] = '{32'h19, 32'h1F, 32'h10, 32'h01, 32'h798};
 
     // reset values
     check_reset_values(0);
@@ -1464,6 +1510,19 @@ module chador_dif_tb;
     host_write(spur_address(16), 32'h0000_0777);
     host_check(spur_address(16), 32'h0000_0777);
     host_write(stage_cfg_address(1, 0), 32'h000F_00C2);
+
+    // D outside 1 to 8, N of 0 or a window of 129, each alone breaking the rule
+    foreach (bad_stage_cfg[index]) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        host_write(stage_cfg_address(3, stage), bad_stage_cfg[index]);
+        host_check(stage_cfg_address(3, stage), bad_stage_cfg[index]);
+        check_refused(ADDRESS_CTRL, CTRL_ENABLE | (3 << 8));
+        check_refused(ADDRESS_EVENT_CTRL, CTRL_ENABLE | (3 << 8));
+        host_write(stage_cfg_address(3, stage), 32'h0000_0011);
+      end
+    end
+    timed_change(current_sample() + 100, CTRL_ENABLE | (3 << 8));
+    stop_datapath();
 
     // with the notches off the active plan may be written
     base = current_sample() + 100;
@@ -1840,6 +1899,118 @@ module chador_dif_tb;
     $display("both resets sweep: 8 writes, each followed by a read and a write right after the release");
   endtask
 
+  // A spur-table read that waits for a plan change's seeding is cut off by a
+  // fabric reset, and a write follows in the first cycle after the release.
+  // The write must be served on its own and not take the read's answer.
+  task automatic sweep_fabric_reset_seeding();
+    int address[$];
+    int data[$];
+    int expected[$];
+    int answered[3];
+    answered = '{default: 0};
+    for (int word = 16; word < 32; word++) begin
+      address.push_back(spur_address(word));
+      data.push_back(32'h0003_1000 + word);
+      expected.push_back(RESPONSE_OKAY);
+    end
+    host_write_list(address, data, expected);
+    load_own_profile(1, 0);
+    own_stream(6000);
+    stream_base = current_sample() + 100;
+    timed_change(stream_base, CTRL_ENABLE | CTRL_NOTCH_TRACK | (1 << 8) | (2 << 16));
+
+    // The write after the release waits for the cut-off read, which waits for
+    // up to three notch rounds and the seed reads, so the usual limit is raised.
+    host.wait_limit = 40;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      longint change;
+      int value;
+      int written;
+      int response;
+      int word;
+      logic [31:0] read_data;
+
+      value = CTRL_ENABLE | CTRL_NOTCH_TRACK | (1 << 8) | ((attempt % 2 == 0 ? 3 : 2) << 16);
+      change = current_sample() + 100;
+      host_write(ADDRESS_EVENT_TIME, 32'(change));
+      host_write(ADDRESS_EVENT_CTRL, value);
+      schedule_change(change, value);
+      wait_sample(change - attempt % 4);
+
+      word = 16 + random_below(16);
+      written = distinct_value();
+      fork
+        host.transfer(0, spur_address(word), 0, read_data, response);
+        begin
+          repeat (5 + attempt % 2) host.next_cycle();
+          hresetn = 0;
+          fabric_reset_count++;
+          repeat (2) host.next_cycle();
+        end
+      join
+      hresetn = 1;
+      answered[response]++;
+      if (response == RESPONSE_ERROR) fail("spur read before a fabric reset answered ERROR");
+      if (response == RESPONSE_OKAY && read_data !== 32'h0003_1000 + word) begin
+        fail($sformatf("spur word %0d read %08h", word, read_data));
+      end
+
+      host.set_entry(0, 1, ADDRESS_NCO_FREQ, written);
+      host.set_entry(1, 0, ADDRESS_NCO_FREQ, 0);
+      host.run_program(2, 1);
+      for (int index = 0; index < 2; index++) begin
+        if (host.result_response[index] != RESPONSE_OKAY) begin
+          fail($sformatf("fabric reset in seeding %0d: transfer %0d after it answered %0d", attempt, index,
+                         host.result_response[index]));
+        end
+      end
+      if (host.result_data[1] !== written) begin
+        fail($sformatf("fabric reset in seeding %0d: NCO_FREQ read %08h after writing %08h", attempt,
+                       host.result_data[1], written));
+      end
+      wait_sample(change + 2);
+      host_write(ADDRESS_STATUS, STATUS_EVENT_DONE);
+
+      // with notch_on clear the notches keep the new plan's seeds, also while tracking
+      for (int index = 0; index < 4; index++) begin
+        int plan;
+        plan = ctrl_plan(value);
+        host_check(ADDRESS_NOTCH_FREQ + 16'(4 * index), {16'h1000 + 16'(8 * plan + 2 * index + 1),
+                                                         16'h1000 + 16'(8 * plan + 2 * index)});
+      end
+    end
+    host.wait_limit = host.WAIT_LIMIT;
+
+    // a stop that also changes the plan leaves no seeding behind
+    stop_datapath(1 << 8);
+    host_check(spur_address(16), 32'h0003_1010);
+    shadow_nco = 0;
+    host_write(ADDRESS_NCO_FREQ, 0);
+    $display("fabric reset in seeding: 16 spur reads, %0d answered OKAY, %0d cut off", answered[RESPONSE_OKAY],
+             answered[RESPONSE_NONE]);
+  endtask
+
+  // A core reset released with scan_mode high bypasses the synchronizer, so
+  // sample n stands at edge n + 1. The bench counts edges from 2 for it, and
+  // the run that follows shows whether the numbering holds.
+  task automatic core_reset_in_scan_mode();
+    longint base;
+    wait_core_cycles(2);
+    scan_mode = 1;
+    rst_core_n = 0;
+    core_reset_count++;
+    #(100.0);
+    @(negedge clk_core);
+    rst_core_n = 1;
+    wait_core_cycles(4);
+    scan_mode = 0;
+    shadow_reset_registers();
+    wait_core_ready();
+    load_own_profile(1, 0);
+    start_own_run("run after a release in scan mode", 1, 3000, 0, base);
+    finish_own_run(base);
+  endtask
+
   task automatic test_resets();
     scratch_address = ADDRESS_EVENT_TIME;
     fabric_reset_in_run();
@@ -1849,6 +2020,8 @@ module chador_dif_tb;
     sweep_core_reset();
     sweep_fabric_reset();
     sweep_both_resets();
+    sweep_fabric_reset_seeding();
+    core_reset_in_scan_mode();
 
     // everything still works
     load_own_profile(1, 0);
