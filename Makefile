@@ -26,7 +26,7 @@ global_place: $(FLOW_OUT)/3_1_global_place.odb
 scan: $(FLOW_OUT)/3_2_scan.odb
 resize: $(FLOW_OUT)/3_3_resize.odb
 place: $(FLOW_OUT)/3_4_detail_place.odb
-cts: $(FLOW_OUT)/4_cts.odb
+cts: $(FLOW_OUT)/4_2_cts.odb
 global_route: $(FLOW_OUT)/5_1_global_route.odb
 route: $(FLOW_OUT)/5_2_route.odb
 final: $(FLOW_OUT)/6_final.odb
@@ -54,7 +54,8 @@ $(eval $(call stage_key,global_place,$(FLOW_OUT)/pdn.key $(COMMON) $(LIB)/global
 $(eval $(call stage_key,scan,$(FLOW_OUT)/global_place.key $(COMMON) $(LIB)/scan_stitch.tcl $(LIB)/scan.tcl))
 $(eval $(call stage_key,resize,$(FLOW_OUT)/scan.key $(COMMON) $(LIB)/resize.tcl))
 $(eval $(call stage_key,detail_place,$(FLOW_OUT)/resize.key $(COMMON) $(LIB)/detail_place.tcl))
-$(eval $(call stage_key,cts,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/cts.tcl))
+$(eval $(call stage_key,cts_trunk,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/cts_trunk.tcl $(LIB)/clock_attach.tcl))
+$(eval $(call stage_key,cts,$(FLOW_OUT)/cts_trunk.key $(COMMON) $(LIB)/cts.tcl $(LIB)/clock_attach.tcl))
 $(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl))
 $(eval $(call stage_key,detail_route,$(FLOW_OUT)/global_route.key $(COMMON) $(LIB)/detail_route.tcl))
 $(eval $(call stage_key,final,$(FLOW_OUT)/detail_route.key $(COMMON) $(LIB)/final.tcl))
@@ -86,10 +87,13 @@ $(FLOW_OUT)/3_3_resize.odb: $(FLOW_OUT)/resize.key $(FLOW_OUT)/3_2_scan.odb
 $(FLOW_OUT)/3_4_detail_place.odb: $(FLOW_OUT)/detail_place.key $(FLOW_OUT)/3_3_resize.odb
 	$(OPENROAD) $(LIB)/detail_place.tcl -log $(FLOW_OUT)/logs/detail_place.log
 
-$(FLOW_OUT)/4_cts.odb: $(FLOW_OUT)/cts.key $(FLOW_OUT)/3_4_detail_place.odb
+$(FLOW_OUT)/4_1_cts_trunk.odb: $(FLOW_OUT)/cts_trunk.key $(FLOW_OUT)/3_4_detail_place.odb
+	$(OPENROAD) $(LIB)/cts_trunk.tcl -log $(FLOW_OUT)/logs/cts_trunk.log
+
+$(FLOW_OUT)/4_2_cts.odb: $(FLOW_OUT)/cts.key $(FLOW_OUT)/4_1_cts_trunk.odb
 	$(OPENROAD) $(LIB)/cts.tcl -log $(FLOW_OUT)/logs/cts.log
 
-$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/global_route.key $(FLOW_OUT)/4_cts.odb
+$(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/global_route.key $(FLOW_OUT)/4_2_cts.odb
 	$(OPENROAD) $(LIB)/global_route.tcl -log $(FLOW_OUT)/logs/global_route.log
 
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_route.odb

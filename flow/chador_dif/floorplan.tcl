@@ -33,8 +33,9 @@ proc master_size {inst} {
     return [list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]]
 }
 
+# Positions round up to the site grid, so that no gap shrinks below its minimum.
 proc on_grid {value step} {
-    return [expr {round($value / $step) * $step}]
+    return [expr {ceil($value / $step - 1e-9) * $step}]
 }
 
 # Macro top edges go 0.8 um above a multiple of 6.9 um, where their pins routed cleanly.
@@ -61,7 +62,7 @@ lassign [master_size $spur_table] hist_width hist_height
 # South row, from the south-west corner: the spur table, then history banks 0 to 2 unmirrored, so that
 # their read ports face north into the band. Each history bank is centred under its coefficient bank,
 # and the spur table stands one macro gap west of history bank 0.
-set coef_pitch [expr {$coef_width + $macro_gap}]
+set coef_pitch [on_grid [expr {$coef_width + $macro_gap}] $site_width]
 set spur_x [on_grid [expr {$core_left + $macro_edge_margin}] $site_width]
 set first_coef_x [on_grid [expr {$spur_x + $hist_width + $macro_gap - ($coef_width - $hist_width) / 2}] $site_width]
 set south_top [top_on_grid [expr {$core_bottom + $macro_edge_margin + $hist_height + $macro_top_grid}]]

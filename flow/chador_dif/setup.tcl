@@ -25,7 +25,11 @@ set kit_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__probec_* sky130_fd_s
 # synthesis
 # Enable flops have only the slow sedfxtp as a scan twin; a mux ahead of dfxtp scans as sdfxtp.
 set synth_dont_use {sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1}
-set synth_clock_ps 12500
+# ABC's delay target sits well under the 12,500 ps period because ABC sees no wires, flops, derates or
+# uncertainty. At the full period it built adders as maj3 ripple chains of 0.7 ns a bit, which missed
+# the placed timing by 3 ns.
+set synth_clock_ps 6000
+set fast_modules {notch_datapath* notch_state* output_stage* iq_corrector* agc_fast* power_log*}
 set synth_driver sky130_fd_sc_hd__buf_4
 set synth_load_ff 10
 

@@ -1,5 +1,5 @@
 source flow/lib/open.tcl
-load_stage $out/4_cts.odb
+load_stage $out/4_2_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

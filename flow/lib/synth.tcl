@@ -43,8 +43,18 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell $synth_driver"
 puts $channel "set_load [expr {$synth_load_ff / 1000.0}]"
 close $channel
+select -set fast {*}$fast_modules
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -liberty $cell_lib -constr $constraints \
-    -D $synth_clock_ps {*}$dont_use
+    -D $synth_clock_ps {*}$dont_use @fast %n
+
+# The speed script's area recovery rebuilt the adders of these units as maj3 ripple chains of 0.7 ns a
+# bit, which missed the placed timing by 3 ns; the plain delay mapper keeps them parallel, at about
+# twice their cells.
+set fast_script $out/abc_fast.script
+set channel [open $fast_script w]
+puts $channel "strash\ndch -f\nmap -B 0.9\ntopo\nstime -c\nbuffer -c\nupsize -c\ndnsize -c"
+close $channel
+abc -script $fast_script -liberty $cell_lib -constr $constraints {*}$dont_use @fast
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell sky130_fd_sc_hd__conb_1 HI -locell sky130_fd_sc_hd__conb_1 LO

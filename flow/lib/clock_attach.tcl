@@ -1,0 +1,159 @@
+# SRAM clock pins are taken off their clock before the tree is built and join the finished register
+# tree afterwards, and the clock gates move from the builder's macro tree onto the register tree. The
+# builder otherwise clocked the gated registers up to 4 ns before the free ones and the SRAMs 1 ns after
+# them. A second tree build for the gated nets alone crashed the tool.
+proc is_clock_gate {master} {
+    return [string match sky130_fd_sc_hd__sdlclkp_* [$master getName]]
+}
+
+proc detach_clock_sinks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            set pins {clk0 clk1}
+        } else {
+            continue
+        }
+        foreach pin $pins {
+            set iterm [$inst findITerm $pin]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            lappend detached [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+    return $detached
+}
+
+proc is_clock_buffer {master} {
+    set name [$master getName]
+    return [expr {[string match *clkbuf* $name] || [string match *clkinv* $name]}]
+}
+
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# nets of a built tree whose loads include flops, each with the net one level up
+proc tree_leaves {root} {
+    set leaves {}
+    set queue [list [list $root $root]]
+    while {[llength $queue]} {
+        lassign [lindex $queue 0] net parent
+        set queue [lrange $queue 1 end]
+        set flops 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[is_clock_buffer $master]} {
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend queue [list [$out getNet] $net]
+                    }
+                }
+            } elseif {[$master findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+                incr flops
+            }
+        }
+        if {$flops > 0 && [driver_iterm $net] ne ""} {
+            lassign [[driver_iterm $net] getAvgXY] -> x y
+            lappend leaves [list $net $parent $x $y]
+        }
+    }
+    return $leaves
+}
+
+# An SRAM pin joins the nearest leaf net. A clock gate joins the net above its nearest leaf, which
+# leaves one buffer level for the gate's own delay and its small tree.
+proc attach_clock_sinks {detached} {
+    set block [ord::get_db_block]
+    set gated_nets {}
+    set leaves_of {}
+    foreach item $detached {
+        lassign $item iterm root_name
+        if {![dict exists $leaves_of $root_name]} {
+            dict set leaves_of $root_name [tree_leaves [$block findNet $root_name]]
+        }
+        set leaves [dict get $leaves_of $root_name]
+        if {![llength $leaves]} {
+            error "clock $root_name has no leaf nets"
+        }
+        set inst [$iterm getInst]
+        if {[is_clock_gate [$inst getMaster]]} {
+            $iterm disconnect
+        }
+        lassign [$iterm getAvgXY] -> x y
+        set best {}
+        set best_distance 1e18
+        foreach leaf $leaves {
+            lassign $leaf net parent leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $leaf
+            }
+        }
+        if {[is_clock_gate [$inst getMaster]]} {
+            $iterm connect [lindex $best 1]
+            lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
+        } else {
+            $iterm connect [lindex $best 0]
+        }
+    }
+    puts "clock sinks attached: [llength $detached], gated nets [llength $gated_nets]"
+    return $gated_nets
+}
+
+proc clock_gates_of {root_name} {
+    set gates {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_clock_gate [$inst getMaster]]} continue
+        lappend gates [list [$inst findITerm CLK] $root_name]
+    }
+    return $gates
+}
+
+# buffers of the abandoned macro tree, which now drive nothing
+proc remove_dead_clock_buffers {} {
+    set block [ord::get_db_block]
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![is_clock_buffer [$inst getMaster]]} continue
+            set out [driver_iterm_of_inst $inst]
+            if {$out eq ""} continue
+            set net [$out getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} continue
+            $out disconnect
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+                    $iterm disconnect
+                }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+            set found 1
+        }
+    }
+    puts "dead clock buffers removed: $removed"
+}
+
+proc driver_iterm_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
