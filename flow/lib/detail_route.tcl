@@ -10,6 +10,7 @@ global_connect
 
 # routing
 # The guides come from the global routing just saved, so the routed wires follow its layer use.
+set_thread_count 12
 read_guides $out/5_1_global_route.guide
 detailed_route -output_drc $out/logs/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $out/logs/antenna.rpt

@@ -10,7 +10,8 @@ foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_iterations 30 -congestion_report_file $out/logs/congestion.rpt -verbose
+# Congestion left after the iterations is reported, and detailed routing starts only when it is zero.
+global_route -congestion_iterations 30 -congestion_report_file $out/logs/congestion.rpt -allow_congestion -verbose
 
 # antennas
 repair_antennas -iterations 5 -ratio_margin $antenna_margin
