@@ -114,9 +114,17 @@ $(FLOW_OUT)/6_final.gds: $(FLOW_OUT)/gds.key $(FLOW_OUT)/6_final.odb
 # The check fails on a constraint that matches nothing, an unconstrained endpoint, a macro out of place
 # and a supply pin off the grid.
 STAGE_CHECK_DB ?= $(FLOW_OUT)/3_2_scan.odb
-.PHONY: stage-check
+.PHONY: stage-check stage-check-bad
 stage-check: $(STAGE_CHECK_DB)
 	CHECK_STAGE_DB=$(STAGE_CHECK_DB) $(OPENROAD) $(LIB)/check_stage.tcl -log $(FLOW_OUT)/logs/stage_check.log
+
+# The bad database has a macro past the core edge and a cell off the supply; the check must fail on both.
+stage-check-bad: $(STAGE_CHECK_DB)
+	BAD_SOURCE=$(STAGE_CHECK_DB) BAD_TARGET=$(FLOW_OUT)/stage_check_bad.odb $(OPENROAD) scripts/make_bad_stage_db.tcl > $(FLOW_OUT)/logs/stage_check_bad_make.log 2>&1
+	! CHECK_STAGE_DB=$(FLOW_OUT)/stage_check_bad.odb $(OPENROAD) $(LIB)/check_stage.tcl -log $(FLOW_OUT)/logs/stage_check_bad.log > /dev/null 2>&1
+	grep -q "lies outside the core" $(FLOW_OUT)/logs/stage_check_bad.log
+	grep -q "is not on a supply net" $(FLOW_OUT)/logs/stage_check_bad.log
+	@echo "stage check failed on the bad database as expected"
 
 # sign-off
 SIGNOFF := signoff run signoff/$(BLOCK).toml
@@ -134,7 +142,7 @@ signoff-early: $(FLOW_OUT)/3_2_scan.odb
 .PHONY: ci
 ci: signoff-function
 	$(MAKE) scan
-	$(MAKE) stage-check
+	$(MAKE) stage-check stage-check-bad
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan_targets-ci check-floorplan_targets-bad-ci
 
