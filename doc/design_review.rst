@@ -16,12 +16,12 @@ Each finding below is a concrete case worked through the plan against the requir
      - With two-stage multipliers for the squarer and the loop gain and a separate output register, the fast AGC had nine registers, so ``vga_gain`` changed 9 cycles after the last window sample, over the limit of 8.
      - serious
      - Loop gains are powers of two and applied as shifts, the 12 by 12 squarer is one stage, and the saturated accumulator drives ``vga_gain`` directly. Six registers remain.
-     - ``test=agc`` prints ``agc_latency_cycles``, held to 8 by the sign-off goal; slow-corner timing of the squarer stage in the placed run.
+     - ``test=agc`` prints ``agc_latency_cycles``, held to 8 by the sign-off goal; slow-corner timing of the squarer stage in the placed run (runs/03-placement.rst).
    * - R2
      - After both resets the engine ran on profile 0 and the notches on plan 0, so the host's first coefficient and spur writes were refused as writes to the active profile and plan, while unwritten SRAM words reached the filters and, through the slow loop, ``vga_gain``.
      - serious
      - After a core reset the data path and every loop stay idle, with ``bb_valid`` low, until ``CTRL.enable`` is set. Refusal applies only while enabled, and the loops use valid samples only.
-     - ``test=host`` loads the memories after each reset and then enables; the four-state reset simulation checks that no control output is unknown.
+     - ``test=host`` loads the memories after each reset and then enables; the four-state reset simulation (``make check-reset_x``) checks that no control output is unknown.
    * - R3
      - The bus releases ``hresetn`` on an ``hclk`` edge and starts a transfer in the next cycle. A two-stage reset synchronizer kept the slave in reset two more edges, and the transfer completed OKAY without effect.
      - serious
@@ -41,7 +41,7 @@ Each finding below is a concrete case worked through the plan against the requir
      - Drive-0 cells are as small as their drive-1 versions, and mapped sky130hd netlists hold about 4% of o21ai_0 alone. Replacing them in the ECO would take most of its 5% budget before any repair for the added capacitance.
      - serious
      - The frozen flow keeps every cell that the kit update bans out of synthesis, repair and the clock tree, and every run reports their count, which must be zero.
-     - Banned-cell count in every run record and in the CI floorplan check.
+     - ``make check-banned_cells`` on the netlist and the placed database, the count in every stage report, and the CI floorplan check.
    * - R7
      - With coefficients stored in index order, D = 2, N = 3 and h = (1, 0, 0) gave x[2m − 2] instead of x[2m + 1].
      - minor
@@ -71,12 +71,12 @@ Each finding below is a concrete case worked through the plan against the requir
      - With four pairs, nine macros at 46% and 2:1 overran the core width when each history bank was centred under its coefficient bank.
      - minor
      - With four pairs each history bank lines up with the east end of its coefficient bank. ``LANES`` is 6, so the three-pair arrangement is used.
-     - Floorplan script and the CI floorplan check.
+     - Floorplan script and the CI floorplan check. The four-pair arrangement applies only with ``LANES`` of 7 or 8, which the block does not use (runs/01-synthesis.rst).
    * - R13
      - Standard-cell density outside the macros was stated as 20%, where 0.47 mm² over 2.92 mm² is 16%.
      - minor
      - Figure corrected.
-     - Utilization reported by the floorplan run.
+     - Utilization reported by the floorplan run and held by ``make check-floorplan_targets`` (46.0%).
    * - S1
      - The AGC error was the measured power minus the target, so a strong signal raised the VGA gain further and the word ran to 127, and a weak one to 0.
      - serious
@@ -86,7 +86,7 @@ Each finding below is a concrete case worked through the plan against the requir
      - An asynchronous core reset falling just before a ``clk_core`` edge could clear the address registers of a macro partly while it latched a write, writing a wrong word of another profile.
      - serious
      - The registers that drive macro inputs take a reset that is synchronized in both assertion and release, so they change only on clock edges.
-     - Netlist check that no register driving a macro input has an asynchronous reset.
+     - ``make check-macro_inputs`` on the synthesized netlist: no register that drives a macro input has an asynchronous set or clear.
    * - S3
      - A channel plan with fewer than eight spurs had to load ω = 0 into its unused notches, which then cut DC, inside the wanted channel, and could track onto wanted energy.
      - serious

@@ -30,6 +30,26 @@ lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
 reason = "the SRAM views limit address and mask transitions to 0.04 ns, which no cell meets at the slow corner; the SDC holds these pins to its design-wide 0.75 ns"
 
+# port budgets the specification leaves to the block
+# Scan ports take the ADC side's budget in func, every port takes it in shift, where both clocks run at
+# 20 MHz, and every port is driven by buf_4 and loaded with 10 fF, as the SDC sets them.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "sky130_fd_sc_hd__buf_4"
+load_ff = 10
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

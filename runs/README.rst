@@ -1,0 +1,79 @@
+Runs
+====
+
+Each row is a run that decided something. Figures are at ss_100C_1v60 for setup and with ideal clocks before the
+tree. The records give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Result
+   * - 01-synthesis
+     - ``eb6b4d0``
+     - synthesis
+     - not timed
+     -
+     -
+     -
+     -
+     - 623,000
+     - 77,000 cells with Booth recoding, over the plan
+   * - 01-synthesis
+     - ``8129c6f``
+     - repair after placement
+     - −7.13
+     - not kept
+     - 0.000
+     -
+     -
+     - 789,612
+     - full-adder mapping left ripple chains, dropped
+   * - 03-placement
+     - ``4f0725c``
+     - detailed placement
+     - −3.07
+     - −1,679
+     - 0.000
+     -
+     -
+     - 756,611
+     - ABC's speed script built adders as maj3 ripple chains
+   * - 03-placement
+     - ``4b6949e``
+     - detailed placement
+     - +0.020
+     - 0
+     - 0.000
+     -
+     -
+     - 762,126
+     - placed within 5% of the period; the goal of this stage is met
+   * - 04-clock-tree
+     - ``4b6949e``
+     - clock tree, repair stopped
+     - −5.99 after the tree
+     - −770 (endpoints)
+     - not reached
+     -
+     -
+     -
+     - clk_core latency spread 2.0 to 7.4 ns; the run was stopped
+   * - 02-function
+     - ``a523fb5``
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 runs pass, 99.8% lines, 99.9% branches, 29 of 30 and 19 of 20 mutants

@@ -14,15 +14,50 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ## Status
 
-@STATUS@
+The RTL, the bit-exact model, the testbench and the flow through detailed placement are complete at full size
+(`LANES` = 6). The placed block meets its 80 MHz period at ss_100C_1v60 before the clock tree (commit `4b6949e`,
+runs/03-placement.rst). The clock tree does not hold yet, so there is no routed database, GDS or whole sign-off
+run, and the block is not signed off. RTL freeze has not been declared.
 
 ## Targets and measured results
 
-@TABLE@
+| Target | Limit | Measured | Run, commit |
+|---|---|---|---|
+| `products_per_sample` (workload) | at least 48 | 48 | signoff bench, `a523fb5` |
+| `latency_spread_cycles` | 0 | 0 | signoff bench, `a523fb5` |
+| `agc_latency_cycles` | at most 8 | 6 | signoff bench, `a523fb5` |
+| bench runs | 12 pass, under 40 s | 12 pass, 24 s | signoff bench, `a523fb5` |
+| line and branch coverage | 90% | 99.8%, 99.9% | runs/02-function.rst, `a523fb5` |
+| mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | runs/02-function.rst, `a523fb5` |
+| planned cells | about 38,000 (ceiling 76,000) | 94,762 after synthesis, 102,530 placed | runs/01, runs/03, `4b6949e` |
+| utilization at the floorplan | 46% | 46.0% | runs/03-placement.rst, `4b6949e` |
+| core outline, 2:1 | from 46% | 3,147.32 x 1,574.88 um (die 3,167.56 x 1,596.64 um) | runs/03-placement.rst, `4b6949e` |
+| placed WNS at ss_100C_1v60, `clk_core` | no worse than -0.625 ns | +0.020 ns, TNS 0 | runs/03-placement.rst, `4b6949e` |
+| scan chains | 8, lengths within 10% | 8 of 814 to 815 flops, 1 lockup latch | runs/03-placement.rst, `4b6949e` |
+| cells that the kit update bans | 0 | 0 | every stage report, `4b6949e` |
+| clock latency spread, `clk_core` | within 3% of the period at port registers | 5.4 ns across the tree | runs/04-clock-tree.rst, `4b6949e` |
+| IR drop, setup and hold after routing, DRC, LVS | sign-off limits | not run | none yet |
+
+Slack on paths that start or end at an SRAM rests on the SRAMs' typical-only Liberty, derated 10%, so those
+figures are estimates.
 
 ## Open items
 
-@OPEN@
+Each open item has a row in `signoff/pending`.
+
+- The clock tree spreads `clk_core` latency over 5.4 ns, and setup after the tree is -6.0 ns
+  (runs/04-clock-tree.rst). Routing, extraction, GDS, IR drop, DRC, LVS and the whole sign-off run in `func` and
+  `shift` wait for it.
+- Gate-level simulation, equivalence, structure and crossings need the final netlist and have not run. The
+  `[[crossing]]` entries are drafts.
+- The block is 2.5 times its planned 38,000 cells. The notch datapath and the five units on ABC's delay mapper
+  are the largest growth (runs/01-synthesis.rst, runs/03-placement.rst). `LANES` = 7 and 8 were estimated, not
+  built.
+- The specification gives no driver, load or shift-mode budget for the ports. The sign-off configuration sets
+  `buf_4`, 10 fF and the ADC side's 5 ns budget for them, as the SDC has.
+- Global routing of a trial netlist left 50 overflows at the north edge of coefficient bank 0; the present netlist
+  has not been routed.
+- The mutant survivors that no bench input reaches are listed in runs/02-function.rst.
 
 ## Tools
 
