@@ -12,6 +12,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks hclk]
 # inputs free, so that the shift paths are timed and get their hold repair at the functional periods.
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set_case_analysis 0 [get_ports {scan_mode scan_en}]
+} else {
+    # In the flow both stay free for hold, but their setup at 80 MHz is no functional path: scan_en
+    # switches only at the 20 MHz shift clock and scan_mode is static. Timed as data they cost 6 ns
+    # after the tree, all of it on their own fan-out.
+    set_false_path -setup -from [get_ports {scan_mode scan_en}]
 }
 
 source flow/chador_dif/common.sdc

@@ -43,9 +43,9 @@ proc driver_iterm {net} {
 # nets of a built tree whose loads include flops, each with the net one level up
 proc tree_leaves {root} {
     set leaves {}
-    set queue [list [list $root $root]]
+    set queue [list [list $root [list $root]]]
     while {[llength $queue]} {
-        lassign [lindex $queue 0] net parent
+        lassign [lindex $queue 0] net path
         set queue [lrange $queue 1 end]
         set flops 0
         foreach iterm [$net getITerms] {
@@ -54,7 +54,7 @@ proc tree_leaves {root} {
             if {[is_clock_buffer $master]} {
                 foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-                        lappend queue [list [$out getNet] $net]
+                        lappend queue [list [$out getNet] [concat $path [list [$out getNet]]]]
                     }
                 }
             } elseif {[$master findMTerm Q] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -63,14 +63,38 @@ proc tree_leaves {root} {
         }
         if {$flops > 0 && [driver_iterm $net] ne ""} {
             lassign [[driver_iterm $net] getAvgXY] -> x y
-            lappend leaves [list $net $parent $x $y]
+            lappend leaves [list $net $path $x $y]
         }
     }
     return $leaves
 }
 
-# An SRAM pin joins the nearest leaf net. A clock gate joins the net above its nearest leaf, which
-# leaves one buffer level for the gate's own delay and its small tree.
+# buffer levels below a clock gate
+proc gated_depth {gate} {
+    set depth 0
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || ![is_clock_buffer [[$iterm getInst] getMaster]]} continue
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend next [$out getNet]
+                    }
+                }
+            }
+        }
+        if {[llength $next]} {
+            incr depth
+        }
+        set nets $next
+    }
+    return $depth
+}
+
+# An SRAM pin joins the nearest leaf net. A clock gate joins the net as many levels above its nearest
+# leaf as the gate and its own tree add, so that its flops see as many stages as the free ones.
 proc attach_clock_sinks {detached} {
     set block [ord::get_db_block]
     set gated_nets {}
@@ -100,7 +124,9 @@ proc attach_clock_sinks {detached} {
             }
         }
         if {[is_clock_gate [$inst getMaster]]} {
-            $iterm connect [lindex $best 1]
+            set path [lindex $best 1]
+            set up [expr {min([gated_depth $inst] + 1, [llength $path] - 1)}]
+            $iterm connect [lindex $path end-$up]
             lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
         } else {
             $iterm connect [lindex $best 0]
