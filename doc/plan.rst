@@ -314,7 +314,7 @@ The CIC combs, the IQ unit and the slow AGC registers advance once every 8 cycle
 Floorplan
 ---------
 
-Utilization is counted as the sign-off tool counts it, standard-cell area plus macro area over core area. The macros cover 1,616,464 um² (three coefficient banks of 683.10 by 416.54 um and four 256-word banks of 479.78 by 397.50 um). With the planned 0.47 mm² of scan-inserted cells, 46% utilization gives a core of 4.54 mm². At an aspect of 2:1 that is about 3,012 by 1,506 um. The outline is computed by the flow from the measured cell area and fixed at RTL freeze. The standard cells then have 2.92 mm² outside the macros, a density near 16%, which leaves the channels that routing on met1 to met4 needs, since every macro blocks met1 to met4.
+Utilization is counted as the sign-off tool counts it, standard-cell area plus macro area over core area. The macros cover 1,616,464 um² (three coefficient banks of 683.10 by 416.54 um and four 256-word banks of 479.78 by 397.50 um). The plan assumed 0.47 mm² of scan-inserted cells. The synthesized netlist of 94,762 cells measures 0.621 mm², and its scan flops add 0.041 mm², so 46% utilization gives a core of 4.96 mm², 3,147.32 by 1,574.88 um at an aspect of 2:1, inside a die of 3,167.56 by 1,596.64 um. The flow computes the outline from the measured cell area, and it is fixed at RTL freeze. The standard cells then have 3.34 mm² outside the macros, a density near 20%, which leaves the channels that routing on met1 to met4 needs, since every macro blocks met1 to met4.
 
 The macros stand in two rows. The coefficient banks form the north row, mirrored (MX) so that their read ports face south. The spur table and the history banks form the south row, unmirrored, so that their read ports face north. Coefficient bank P stands above history bank P, and lane pair P is placed in the band between them, where both read buses converge. The north row is 2,049 um of macros and two gaps, which leaves a west zone of about 840 um. The band between the rows is about 610 um high.
 
