@@ -129,7 +129,12 @@ stage-check-bad: $(STAGE_CHECK_DB)
 # sign-off
 SIGNOFF := signoff run signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 8
-.PHONY: signoff-function signoff-early signoff-full
+.PHONY: signoff signoff-function signoff-early
+
+# the whole sign-off, from a clean checkout through GDS, then the project's own checks
+signoff: $(FLOW_OUT)/6_final.gds
+	$(SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(MAKE) checks checks-bad
 
 signoff-function:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/function
