@@ -118,12 +118,16 @@ STAGE_CHECK_DB ?= $(FLOW_OUT)/3_2_scan.odb
 stage-check: $(STAGE_CHECK_DB)
 	CHECK_STAGE_DB=$(STAGE_CHECK_DB) $(OPENROAD) $(LIB)/check_stage.tcl -log $(FLOW_OUT)/logs/stage_check.log
 
-# The bad database has a macro past the core edge and a cell off the supply; the check must fail on both.
+# The bad database has a macro past the core edge and a cell off the supply, and the bad SDC names a port
+# that does not exist; the check must fail on each.
 stage-check-bad: $(STAGE_CHECK_DB)
 	BAD_SOURCE=$(STAGE_CHECK_DB) BAD_TARGET=$(FLOW_OUT)/stage_check_bad.odb $(OPENROAD) scripts/make_bad_stage_db.tcl > $(FLOW_OUT)/logs/stage_check_bad_make.log 2>&1
 	! CHECK_STAGE_DB=$(FLOW_OUT)/stage_check_bad.odb $(OPENROAD) $(LIB)/check_stage.tcl -log $(FLOW_OUT)/logs/stage_check_bad.log > /dev/null 2>&1
 	grep -q "lies outside the core" $(FLOW_OUT)/logs/stage_check_bad.log
 	grep -q "is not on a supply net" $(FLOW_OUT)/logs/stage_check_bad.log
+	sed '$$a set_input_delay 1.0 -clock clk_core [get_ports no_such_port]' $(BLOCK_DIR)/func.sdc > $(FLOW_OUT)/stage_check_bad.sdc
+	! CHECK_STAGE_SDC=$(FLOW_OUT)/stage_check_bad.sdc CHECK_STAGE_DB=$(STAGE_CHECK_DB) $(OPENROAD) $(LIB)/check_stage.tcl -log $(FLOW_OUT)/logs/stage_check_bad_sdc.log > /dev/null 2>&1
+	grep -q "func SDC: .*not found" $(FLOW_OUT)/logs/stage_check_bad_sdc.log
 	@echo "stage check failed on the bad database as expected"
 
 # sign-off

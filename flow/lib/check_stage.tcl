@@ -1,5 +1,8 @@
 source flow/lib/open.tcl
 set stage_db $::env(CHECK_STAGE_DB)
+if {[info exists ::env(CHECK_STAGE_SDC)]} {
+    set sdc_func $::env(CHECK_STAGE_SDC)
+}
 read_libraries
 read_db $stage_db
 set_flow_parasitics
