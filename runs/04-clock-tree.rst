@@ -54,5 +54,31 @@ stage's product (−0.28 ns) and clock-gate enables.
 the slow one (1.8 and 7.1 ns), which is not a skew. At the slow corner the builder's own report gives 1.9 to 2.8 ns
 of setup skew, most of it between clock-gate inputs and the registers that drive their enables.
 
-The run that follows these changes, with repair at both corners, hold repair with buffers and global routing, is
-in progress at this commit and is not recorded yet.
+The full stage on commit ``bfc0774`` (placed again with the cut in the flow's SDC) then repaired setup and hold
+at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After
+     - Worst setup, functional paths (ns)
+     - Worst setup, all paths (ns)
+     - Hold WNS (ns)
+     - Hold buffers
+     - Utilization
+   * - detailed placement
+     - +0.002 before the tree
+     - +0.002
+     - 0.000
+     - 0
+     - 47.9%
+   * - tree and repair
+     - +0.002
+     - −0.830 (``scan_in[0]`` into the first host flop of chain 0)
+     - 0.000
+     - 70
+     - 48.4%
+
+The one miss is a shift path timed at the functional period against the 12.5 ns bound between the clocks. The
+slow-corner setup skew reported by the tool is 2.29 ns on clk_core and 0.81 ns on hclk. Port-register arrival
+against the mean and the SRAM read paths were not yet judged on this tree.
