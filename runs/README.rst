@@ -66,7 +66,27 @@ tree. The records give the cause and the fix.
      -
      -
      -
-     - clk_core latency spread 2.0 to 7.4 ns; the run was stopped
+     - all of it on scan_en and scan_mode fan-out; the run was stopped
+   * - 04-clock-tree
+     - ``bfc0774``
+     - clock tree and repair
+     - +0.002 (functional), −0.830 (one shift path)
+     - −0.83
+     - 0.000, 70 buffers
+     -
+     -
+     - 783,797
+     - tree holds on estimated wires
+   * - 05-global-route
+     - ``bfc0774``
+     - global routing, antenna repair stopped
+     -
+     -
+     -
+     - 37
+     -
+     -
+     - congestion above the north macros' port-0 pins
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants

@@ -39,6 +39,7 @@ declared.
 | cells that the kit update bans | 0 | 0 | every stage report, `4b6949e` |
 | setup after the tree and repair, `clk_core` | at least 0 | +0.002 ns on functional paths; -0.830 ns on one shift path at 80 MHz | runs/04-clock-tree.rst, `bfc0774` |
 | hold after the tree, both corners | at least 0 | 0.000 ns, 70 hold buffers | runs/04-clock-tree.rst, `bfc0774` |
+| global routing overflow | 0 | 37 | runs/05-global-route.rst, `bfc0774` |
 | IR drop, setup and hold after routing, DRC, LVS | sign-off limits | not run | none yet |
 
 Slack on paths that start or end at an SRAM rests on the SRAMs' typical-only Liberty, derated 10%, so those
@@ -58,8 +59,8 @@ Each open item has a row in `signoff/pending`.
   built.
 - The specification gives no driver, load or shift-mode budget for the ports. The sign-off configuration sets
   `buf_4`, 10 fF and the ADC side's 5 ns budget for them, as the SDC has.
-- Global routing of a trial netlist left 50 overflows at the north edge of coefficient bank 0; the present netlist
-  has not been routed.
+- Global routing left 37 overflows in the gcell row that the north macros' top edge enters by 0.8 um, where
+  their port-0 pins are (runs/05-global-route.rst). The north row must move before detailed routing.
 - The mutant survivors that no bench input reaches are listed in runs/02-function.rst.
 
 ## Tools
