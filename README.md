@@ -12,6 +12,8 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ![placed layout](runs/layout.png)
 
+Detailed placement of commit `4b6949e`: SRAMs in grey, logic in blue, clock cells in red (`flow/lib/layout_picture.py`).
+
 ## Status
 
 The RTL, the bit-exact model, the testbench and the flow through detailed placement are complete at full size
