@@ -27,5 +27,20 @@ pins of the whole row must leave through the gcells at the macro's ends. The sou
 offset but faces the open band and reported no overflow. A trial with lower adjustments on met2 and met3 (0.2 and
 0.1) left 10 overflows in the same row, at the west end of coefficient bank 0 where the host bus arrives.
 
-The next run moves the north row so that its top edge lies on a gcell boundary, which needs a new floorplan and
-placement, and was not done at this commit.
+A second run put the north row's top edge on a gcell boundary (y = 1545.6 um), with everything else as in
+``bfc0774``. Placement and the tree came out alike (functional setup −0.007 ns after repair, hold clean with 311
+buffers), but global routing ended with 82 overflows, 60 of them on one net:
+
+.. code-block:: text
+
+   met3   562943   164556   29.23%   2 / 1 / 21
+   met4   441481    32653    7.40%   0 / 1 / 60
+
+   place24668/X (buf_4) at (646.9, 1554.6) -> u_fir.gen_pair[0].u_pair.u_coef_bank.u_macro/din0[18] at (708.4, 1545.1)
+
+The pin lies 0.5 um below the macro's top edge, so with the edge on the boundary the pin's gcell is wholly inside
+the macro, its edge to the row above has no capacity, and the router took the net down across the macro on met4.
+The other 22 overflows are host-bus nets north-west of coefficient bank 0. The boundary placement was therefore
+dropped and the floorplan left as in ``bfc0774``. The port-0 pins of the mirrored north row need an edge offset at
+which both the pin's gcell and the edge above it keep capacity, or a wider north strip for the host bus; neither
+was tried at this commit, and detailed routing has not been started.

@@ -87,6 +87,16 @@ tree. The records give the cause and the fix.
      -
      -
      - congestion above the north macros' port-0 pins
+   * - 05-global-route
+     - ``bfc0774``, north edge on a gcell boundary
+     - global routing
+     - −0.007 after the tree (functional)
+     -
+     - 0.000, 311 buffers
+     - 82
+     -
+     - 783,858
+     - one port-0 net trapped inside the macro's gcell; change dropped
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants
