@@ -62,7 +62,9 @@ Each open item has a row in `signoff/pending`.
 - The specification gives no driver, load or shift-mode budget for the ports. The sign-off configuration sets
   `buf_4`, 10 fF and the ADC side's 5 ns budget for them, as the SDC has.
 - Global routing left 37 overflows in the gcell row that the north macros' top edge enters by 0.8 um, where
-  their port-0 pins are (runs/05-global-route.rst). The north row must move before detailed routing.
+  their port-0 pins are. With the edge on the gcell boundary the pins were trapped and 82 overflows remained, so
+  that change was dropped (runs/05-global-route.rst). Detailed routing waits for a north-row position or strip
+  width that routes clean.
 - The mutant survivors that no bench input reaches are listed in runs/02-function.rst.
 
 ## Tools
