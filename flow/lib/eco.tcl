@@ -1,8 +1,15 @@
 source flow/lib/open.tcl
+source flow/lib/eco_clock.tcl
+source $::env(FLOW_BLOCK)/eco.tcl
 load_stage $out/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+
+# The ECO round on the routed database: extracted parasitics, incremental global routing around the
+# repair, the changed cells legalised alone, their nets routed again, antenna rounds and fill.
+set eco_threads 8
+set_thread_count $eco_threads
 
 # cells as routed
 # Only cells that repair adds or resizes may move, and the nets on their pins are routed again.
@@ -11,31 +18,60 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-set fill_masters [concat $fill_cells $decap_cells]
-set removed_fill 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $fill_masters} {
-        odb::dbInst_destroy $inst
-        incr removed_fill
+set physical_fill [concat $fill_cells $decap_cells]
+proc remove_fill {} {
+    global physical_fill
+    set removed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] in $physical_fill} {
+            odb::dbInst_destroy $inst
+            incr removed
+        }
     }
+    return $removed
 }
-puts "fill and decap cells removed: $removed_fill"
+puts "fill and decap cells removed: [remove_fill]"
 
-# extracted wires, with placement estimates for the nets that repair changes
-estimate_parasitics -placement
-read_spef -corner ss $out/eco/ss.spef
-read_spef -corner ff $out/eco/ff.spef
+# extracted wires: maximum RC at the slow corner, minimum RC at the fast one
+# Nets that repair creates are estimated from placement.
+proc read_extracted {} {
+    global out
+    estimate_parasitics -placement
+    read_spef -corner ss $out/eco/ss.spef
+    read_spef -corner ff $out/eco/ff.spef
+}
+read_extracted
+puts "before repair (extracted)"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
-# repair on extracted wires
-# Buffer removal and rebuffering crashed here on the extracted database (segmentation faults in
-# UnbufferMove and in makeBufferedNetGroute), so setup is mended by sizing, pin swaps and cloning.
-repair_timing -setup -repair_tns 100 -max_iterations 500 -skip_buffer_removal -skip_buffering -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# clock tree on the extracted wires
+# The tree was built on estimates: on the routed wires 248 clock pins were slower than 0.22 ns at the slow
+# corner (the typical corner's 150 ps limit), and the overloaded branches held the port registers 0.7 ns
+# behind the mean. Buffers whose output or sinks pass those slews become clkbuf_16; the nets stay as
+# routed, so the parasitics are read again for the new drivers.
+upsize_slow_clock_buffers $eco_clock_sink_slew $eco_clock_buffer_slew $eco_clock_buffer
+read_extracted
+puts "after the clock buffers (extracted)"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
 
-# legalize the changed cells only
+# repair inside an incremental global routing, which takes the changed nets as dirty
+foreach {layer adjustment} $layer_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 300
+repair_timing -hold -hold_margin $hold_margin
+puts "after repair (extracted, with estimates on changed nets)"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# legalise the new and resized cells only
 set held {}
 foreach inst [$block getInsts] {
     if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -53,7 +89,7 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# reroute the nets of new, resized and moved cells
+# the nets of new, resized and moved cells lose their wires and are routed again
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -74,18 +110,22 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-
-# Global routing takes only the nets without wires. The incremental mode was not used, because repair
-# inside it builds its trees from global routes, which routed nets do not have (RSZ-0074).
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_report_file $out/logs/congestion_eco.rpt -allow_congestion
-set_thread_count 12
+# The clock nets of the upsized buffers run on met3 and met4 only, where the routed design leaves little room;
+# global routing stopped on their overflow (GRT-0232), so the detailed router takes what remains.
+global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $out/logs/congestion_eco.rpt
 detailed_route -output_drc $out/logs/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+# antennas on the rerouted wires, as in the routing stage
+set antenna_rounds 3
+set round 0
+while {[check_antennas -report_file $out/logs/antenna_eco.rpt] && $round < $antenna_rounds} {
+    incr round
+    puts "antenna repair round $round"
+    repair_antennas -ratio_margin $antenna_margin
+    detailed_route -output_drc $out/logs/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+}
 
 # fill again
 filler_placement [concat $decap_cells $fill_cells]
 global_connect
-check_antennas -report_file $out/logs/antenna_eco.rpt
 save_stage 5_3_eco

@@ -1,0 +1,90 @@
+# Clock-tree edits of the ECO round, on extracted parasitics.
+
+proc is_tree_buffer {inst} {
+    set master [[$inst getMaster] getName]
+    return [string match sky130_fd_sc_hd__clkbuf_* $master]
+}
+
+# the clock buffers of the built trees, by the net that each drives
+proc clock_tree_buffers {} {
+    set buffers {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![is_tree_buffer $inst]} continue
+        set name [$inst getName]
+        if {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match *_port_buffer* $name]} {
+            lappend buffers $inst
+        }
+    }
+    return $buffers
+}
+
+proc pin_slew {pin_name} {
+    return [get_property [get_pins $pin_name] slew_max]
+}
+
+# worst slew on the pins that a buffer's output net drives
+proc load_slew {inst} {
+    set worst 0.0
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set slew [pin_slew $name]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# A tree buffer that leaves its sinks or its own output slower than the limits at the slow corner takes
+# the largest clock buffer, which shortens its branch as well.
+proc upsize_slow_clock_buffers {sink_limit output_limit target} {
+    set target_master [[ord::get_db] findMaster $target]
+    set changed {}
+    foreach inst [clock_tree_buffers] {
+        if {[[$inst getMaster] getName] eq $target} continue
+        set output [pin_slew "[$inst getName]/X"]
+        set sinks [load_slew $inst]
+        if {$output > $output_limit || $sinks > $sink_limit} {
+            lappend changed [list [$inst getName] [[$inst getMaster] getName] [format %.3f $output] [format %.3f $sinks]]
+        }
+    }
+    foreach item $changed {
+        set inst [[ord::get_db_block] findInst [lindex $item 0]]
+        $inst swapMaster $target_master
+    }
+    puts "clock buffers upsized to $target: [llength $changed]"
+    foreach item $changed {
+        puts [format "  %-48s %-28s output %s ns, sinks %s ns" {*}$item]
+    }
+    return [llength $changed]
+}
+
+# Useful skew: a chain of clock buffers ahead of one clock pin delays the branch behind it.
+proc delay_clock_pin {pin_name buffer count} {
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+            -buffer_name eco_skew_buffer -net_name eco_skew_net
+    }
+}
+
+# registers that clk_core ports feed or read, and the spread of their clock arrival
+proc report_port_registers {inputs outputs} {
+    set cells {}
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+        lappend cells [get_full_name [get_cells -of_objects [get_property $path endpoint]]]
+    }
+    foreach path [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 10000 -endpoint_path_count 1] {
+        set start [get_property $path startpoint]
+        if {[get_property $start direction] eq "input"} continue
+        lappend cells [get_full_name [get_cells -of_objects $start]]
+    }
+    set arrivals {}
+    foreach cell [lsort -unique $cells] {
+        set pins [get_pins -quiet $cell/CLK]
+        if {![llength $pins]} continue
+        lappend arrivals [list $cell [get_property $pins arrival_max_rise]]
+    }
+    return $arrivals
+}

@@ -123,7 +123,7 @@ It checks the tools, then runs `make ci`, which took 24 minutes on a shared mach
 | `make synth` | `build/flow/chador_dif/1_synth.v` and the cell counts by unit |
 | `make place` | floorplan, grid, global placement, scan stitching, repair and detailed placement, one database a stage |
 | `make cts`, `make global_route`, `make route`, `make final`, `make gds` | the later stages, each from the one before |
-| `make eco` | extraction and setup repair on the routed database (stops in `repair_timing`, see Open items) |
+| `make eco` | the ECO round on the routed database: extraction, clock-buffer sizing, electrical, setup and hold repair, rerouting of the changed nets, antenna rounds and fill |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run, then the project's checks |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF at max and min RC, sign-off SDCs, Liberty per corner |
 | `make checks`, `make checks-bad` | the project's own checks, and each one on its bad input |
