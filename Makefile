@@ -154,7 +154,7 @@ SIGNOFF_JOBS ?= 8
 .PHONY: signoff signoff-function signoff-early
 
 # the whole sign-off, from a clean checkout through GDS, then the project's own checks
-# The checks run whatever the verdict, and the target fails with the command.
+# The checks run whatever the verdict. The target fails when a check fails, and otherwise with the command.
 signoff: $(FLOW_OUT)/6_final.gds power-sources-check
 	$(SIGNOFF) -j $(SIGNOFF_JOBS); echo $$? > $(FLOW_OUT)/signoff.status
 	$(MAKE) -k checks checks-bad rcx-timing

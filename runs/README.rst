@@ -157,6 +157,16 @@ tree. The records give the cause and the fix.
      -
      -
      - strip congested again by the registers' fan-out; not committed
+   * - 09-clean-checkout
+     - ``f5258f1``, clean clone
+     - GDS, whole sign-off and checks in one ``make signoff``
+     - −1.537 (func, ss, extracted)
+     - −12.54
+     - +0.038
+     - 0
+     - 0 router, 0 deck
+     - 816,821
+     - 2 h 18 min; routed database bit-equal to ``5c6d598``'s; SIGNOFF OPEN, same four open
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants
