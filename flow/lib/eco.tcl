@@ -6,13 +6,14 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 
-# The ECO round on the routed database: extracted parasitics, incremental global routing around the
-# repair, the changed cells legalised alone, their nets routed again, antenna rounds and fill.
+# The ECO round on the routed database: the clock buffers, electrical, setup and hold repair on extracted
+# parasitics, the changed cells legalised alone, then global and detailed routing again with antenna rounds.
 set eco_threads 8
+set eco_route_threads 12
 set_thread_count $eco_threads
 
 # cells as routed
-# Only cells that repair adds or resizes may move, and the nets on their pins are routed again.
+# Only cells that repair adds or resizes may move.
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -89,43 +90,49 @@ foreach inst $held {
 }
 check_placement -verbose
 
-# the nets of new, resized and moved cells lose their wires and are routed again
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
-        }
-    }
-}
-puts "nets to route again: [dict size $touched]"
-dict for {name net} $touched {
+# routing again
+# Rerouting only the changed nets left 108 shorts inside coefficient bank 0: the incremental global routing
+# found the north strip full of detailed wires and, allowed to overflow, sent some of the bank's input nets
+# across the macro; without that allowance it stopped (GRT-0232). So the incremental mode is closed, every
+# signal wire is taken out, and the repaired placement is routed again as in the routing stages.
+global_route -end_incremental -allow_congestion -congestion_iterations 1
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr unrouted
     }
 }
-# The clock nets of the upsized buffers run on met3 and met4 only, where the routed design leaves little room;
-# global routing stopped on their overflow (GRT-0232), so the detailed router takes what remains.
-global_route -end_incremental -allow_congestion -congestion_iterations 10 -congestion_report_file $out/logs/congestion_eco.rpt
-detailed_route -output_drc $out/logs/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+puts "nets unrouted: $unrouted"
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+file delete $out/logs/congestion_eco.rpt
+global_route -congestion_iterations 30 -congestion_report_file $out/logs/congestion_eco.rpt -allow_congestion -verbose
+if {[file exists $out/logs/congestion_eco.rpt] && [file size $out/logs/congestion_eco.rpt] > 0} {
+    puts "global routing left overflow; antenna repair moves to detailed routing"
+} else {
+    repair_antennas -iterations 5 -ratio_margin $antenna_margin
+    detailed_placement
+}
+check_placement -verbose
+write_guides $out/5_3_eco.guide
 
-# antennas on the rerouted wires, as in the routing stage
+# decap and fill ahead of routing, then the detailed routing with its antenna rounds
+filler_placement [concat $decap_cells $fill_cells]
+global_connect
+set_thread_count $eco_route_threads
+read_guides $out/5_3_eco.guide
+detailed_route -output_drc $out/logs/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 set antenna_rounds 3
 set round 0
 while {[check_antennas -report_file $out/logs/antenna_eco.rpt] && $round < $antenna_rounds} {
     incr round
     puts "antenna repair round $round"
+    remove_fill
     repair_antennas -ratio_margin $antenna_margin
+    filler_placement [concat $decap_cells $fill_cells]
+    global_connect
     detailed_route -output_drc $out/logs/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
-
-# fill again
-filler_placement [concat $decap_cells $fill_cells]
-global_connect
 save_stage 5_3_eco
