@@ -62,7 +62,7 @@ $(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global
 $(eval $(call stage_key,detail_route,$(FLOW_OUT)/global_route.key $(COMMON) $(LIB)/detail_route.tcl))
 $(eval $(call stage_key,eco_extract,$(FLOW_OUT)/detail_route.key $(COMMON) $(LIB)/eco_extract.tcl))
 $(eval $(call stage_key,eco,$(FLOW_OUT)/eco_extract.key $(COMMON) $(LIB)/eco.tcl $(LIB)/eco_clock.tcl $(BLOCK_DIR)/eco.tcl))
-$(eval $(call stage_key,final,$(FLOW_OUT)/eco.key $(COMMON) $(LIB)/final.tcl))
+$(eval $(call stage_key,final,$(FLOW_OUT)/detail_route.key $(COMMON) $(LIB)/final.tcl))
 $(eval $(call stage_key,gds,$(FLOW_OUT)/final.key $(LIB)/gds.py))
 
 # stages
@@ -104,14 +104,15 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_r
 	$(OPENROAD) $(LIB)/detail_route.tcl -log $(FLOW_OUT)/logs/detail_route.log
 
 # The ECO round on the routed database: the clock buffers and electrical and timing repair on extracted
-# parasitics, the changed nets routed again, antenna rounds and fill.
+# parasitics, then routing again with antenna rounds and fill. Its database still has router shorts inside
+# coefficient bank 0 (runs/10-eco.rst), so the final stage takes the routed database until they are mended.
 $(FLOW_OUT)/eco/ss.spef: $(FLOW_OUT)/eco_extract.key $(FLOW_OUT)/5_2_route.odb
 	$(OPENROAD) $(LIB)/eco_extract.tcl -log $(FLOW_OUT)/logs/eco_extract.log
 
 $(FLOW_OUT)/5_3_eco.odb: $(FLOW_OUT)/eco.key $(FLOW_OUT)/eco/ss.spef
 	$(OPENROAD) $(LIB)/eco.tcl -log $(FLOW_OUT)/logs/eco.log
 
-$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.key $(FLOW_OUT)/5_3_eco.odb
+$(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.key $(FLOW_OUT)/5_2_route.odb
 	$(OPENROAD) $(LIB)/final.tcl -log $(FLOW_OUT)/logs/final.log
 
 # The stream holds the kit's cell and SRAM layouts, read in place.
