@@ -167,6 +167,16 @@ tree. The records give the cause and the fix.
      - 0 router, 0 deck
      - 816,821
      - 2 h 18 min; routed database bit-equal to ``5c6d598``'s; SIGNOFF OPEN, same four open
+   * - 10-eco
+     - ``ad1dfa6`` to ``b0121cb``
+     - ECO round on the routed database
+     - +0.053 after repair (extracted, estimates on new nets)
+     - 0
+     - +0.052, 13 buffers
+     - 896 on the reroute
+     - 108 to 150 shorts in coefficient bank 0
+     -
+     - repair closes timing on extraction; every way of rerouting tried left shorts in one bank; not in final
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants

@@ -12,17 +12,24 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ![routed layout](runs/layout.png)
 
-Final layout of commit `5c6d598`, the database of both whole runs: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
+Final layout of commit `5c6d598`, the database of the whole runs (and, bit for bit, of the clean-checkout run of `f5258f1`): SRAMs in grey, logic in blue, clock cells in red (`make picture`).
 
 ## Status
 
 The block has been taken from RTL to GDS at full size (`LANES` = 6) and through whole sign-off runs in modes
-`func` and `shift` on the final database of commit `5c6d598` (runs/07-first-pass.rst). It is not signed off.
-The latest whole run, with the constraints of `08b1301`, passes 24 checks, among them function, coverage,
-mutants, gate-level simulation, equivalence, the RTL match, structure, crossings, placement, the grid, routing,
-IR drop, DRC and LVS. Four stay open, each with its figure in `signoff/pending`: setup on the SRAM port-0 read
-paths (-1.537 ns), slew and capacitance on long nets, clock-pin slew and port-register skew, and two antenna
-nets. `runs/signoff.csv` holds that run's main figures, written by `signoff run --record`.
+`func` and `shift`. One `make signoff` from a clean clone of commit `f5258f1` rebuilt every stage, the whole
+sign-off run and the project's checks in 2 h 18 min, and its routed database came out bit-equal to that of the
+stage-by-stage build (runs/09-clean-checkout.rst). It is not signed off: the verdict is SIGNOFF OPEN, with 25
+checks passed, among them function, coverage, mutants, gate-level simulation, equivalence, the RTL match,
+structure, crossings, placement, the grid, routing, IR drop, DRC and LVS. Four stay open, each with its figure
+in `signoff/pending`: setup on the SRAM port-0 read paths (-1.537 ns), slew and capacitance on long nets,
+clock-pin slew and port-register skew, and two antenna nets. `runs/signoff.csv` holds the main figures of the
+run on the same database, written by `signoff run --record`.
+
+The ECO round (`make eco`, runs/10-eco.rst) closes setup and hold on the extracted parasitics before rerouting
+(+0.053 ns and +0.052 ns) and mends the clock-pin slew and port-register skew by upsizing 114 tree buffers, but
+every way of routing its changes tried so far left router shorts inside coefficient bank 0. The final stage
+therefore still takes the routed database, and all figures here are from the database of run 09.
 
 ## RTL freeze
 
@@ -78,9 +85,12 @@ Each open item has a row in `signoff/pending`.
   cleared global routing also kept the capture registers 1.4 mm from the pins (runs/07-first-pass.rst). An
   exclusive region for them stopped global placement, and moving them beside the pins congested the strip again
   (runs/08-port0-fence.rst). Neither change was kept.
-- The ECO stage (`make eco`) repairs setup on the kit's max and min RC extraction, but `repair_timing` stops
-  there with a segmentation fault in both its buffering and sizing moves, so the final database is the routed
-  one. No working ECO exists yet.
+- The ECO round repairs on the kit's max and min RC extraction without the earlier crash: `repair_design` mends
+  the port-0 nets, and upsizing the overloaded tree buffers moves the late branch of `u_regs.restart` and of the
+  port registers forward, which `repair_timing` alone could not mend. Routing its changes, incrementally or in
+  full, left 108 to 150 met1 and met2 shorts inside coefficient bank 0, and the full reroute left 896 global
+  overflows and stopped in its first antenna round (DRT-0352). The cause near that bank's port-0 pins is not yet
+  found, so the round is not part of the final database (runs/10-eco.rst).
 - Slew and capacitance miss on long port-0 nets and on nets that took antenna diodes; no electrical repair runs
   after the antenna rounds. Two antenna nets remain after three rounds.
 - The whole run's shift-mode hold misses (-3.73 ns) ended at functional D pins, and its crossings miss was
@@ -132,7 +142,7 @@ It checks the tools, then runs `make ci`, which took 24 minutes on a shared mach
 
 Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder. On 15 cores
 the flow took about 16 minutes to the tree, 7 for global routing, 41 for detailed routing with its antenna rounds,
-and the whole sign-off run over 30 minutes.
+and the whole sign-off run about 40 minutes; one `make signoff` from a clean checkout took 2 h 18 min.
 
 ## Checks
 
