@@ -9,7 +9,8 @@ proc clock_tree_buffers {} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {![is_tree_buffer $inst]} continue
         set name [$inst getName]
-        if {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match *_port_buffer* $name]} {
+        if {[string match clkbuf_* $name] || [string match delaybuf_* $name] || [string match *_port_buffer* $name] ||
+            [string match clock_leaf_buffer* $name] || [string match clock_split_buffer* $name]} {
             lappend buffers $inst
         }
     }

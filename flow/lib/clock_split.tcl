@@ -44,6 +44,16 @@ proc driver_pin_of {inst} {
     error "[$inst getName] has no output"
 }
 
+# Each name goes to get_pins alone: a list of names keeps the database's escaped brackets, which then
+# match no pin.
+proc sink_pins {sinks} {
+    set pins {}
+    foreach sink $sinks {
+        lappend pins {*}[get_pins [lindex $sink 0]]
+    }
+    return $pins
+}
+
 # The sinks are sorted along the longer side of their box and cut into equal groups.
 proc split_clock_net {net_name worst sink_limit buffer} {
     set net [[ord::get_db_block] findNet $net_name]
@@ -63,10 +73,87 @@ proc split_clock_net {net_name worst sink_limit buffer} {
         set group [lrange $sinks $first [expr {$first + $size - 1}]]
         set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
         set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
-        insert_buffer -load_pins [get_pins [lmap sink $group {lindex $sink 0}]] \
+        insert_buffer -load_pins [sink_pins $group] \
             -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
             -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
             -buffer_name clock_split_buffer -net_name clock_split_net
     }
     puts [format "  %-56s %3d sinks at %.3f ns, %d buffers" $net_name [llength $sinks] $worst $groups]
+}
+
+# leaf nets of the built trees: a tree buffer or clock gate that drives register clock pins
+# The tree builder places a leaf buffer at its own tap point, not among the sinks: on run 12's tree one
+# clkbuf_16 stood 1,000 um from its six registers, and the host read capture registers, spread across the
+# die, hung on leaf nets up to 681 x 819 um wide, which reached 352 ps at typical after routing.
+proc clock_leaf_drivers {} {
+    set drivers [clock_tree_buffers]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
+            lappend drivers $inst
+        }
+    }
+    return $drivers
+}
+
+# Sinks are cut in two along the longer side of their box until each group spans at most span_limit um
+# (width plus height) and holds at most group_limit sinks.
+proc bisect_sinks {sinks span_limit group_limit} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set span [ord::dbu_to_microns [expr {$width + $height}]]
+    if {[llength $sinks] == 1 || ($span <= $span_limit && [llength $sinks] <= $group_limit)} {
+        return [list $sinks]
+    }
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [bisect_sinks [lrange $sorted 0 [expr {$half - 1}]] $span_limit $group_limit] \
+                   [bisect_sinks [lrange $sorted $half end] $span_limit $group_limit]]
+}
+
+# A leaf net whose register sinks span more than span_limit um, or whose worst sink is slower than
+# sink_limit at the slow corner on placement estimates, gets one clock buffer at the middle of each group
+# of its sinks. SRAM clock pins stay on the net's own driver.
+proc regroup_clock_leaves {sink_limit span_limit group_limit buffer} {
+    set regrouped 0
+    set added 0
+    foreach inst [clock_leaf_drivers] {
+        set net [[driver_pin_of $inst] getNet]
+        if {$net eq "NULL"} continue
+        set sinks {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![is_register_clock_pin $iterm]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            lassign [$iterm getAvgXY] -> x y
+            lappend sinks [list $name $x $y]
+            set worst [expr {max($worst, [pin_slew $name])}]
+        }
+        if {![llength $sinks]} continue
+        set xs [lmap sink $sinks {lindex $sink 1}]
+        set ys [lmap sink $sinks {lindex $sink 2}]
+        set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                                              [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+        if {$span <= $span_limit && $worst <= $sink_limit} continue
+        set groups [bisect_sinks $sinks $span_limit $group_limit]
+        if {[llength $groups] == 1 && [llength [lindex $groups 0]] > $group_limit / 2} {
+            # compact but slow: two groups, so that the new buffers share the load
+            set groups [bisect_sinks [lindex $groups 0] $span_limit [expr {int(ceil([llength $sinks] / 2.0))}]]
+        }
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group])}]
+            set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group])}]
+            insert_buffer -load_pins [sink_pins $group] \
+                -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+                -location [list [ord::dbu_to_microns [expr {round($x)}]] [ord::dbu_to_microns [expr {round($y)}]]] \
+                -buffer_name clock_leaf_buffer -net_name clock_leaf_net
+            incr added
+        }
+        incr regrouped
+        puts [format "  %-56s %3d sinks over %5.0f um at %.3f ns, %d groups" [$net getName] [llength $sinks] $span $worst [llength $groups]]
+    }
+    puts "clock leaf nets regrouped: $regrouped, buffers added: $added"
 }

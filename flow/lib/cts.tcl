@@ -1,6 +1,7 @@
 source flow/lib/open.tcl
 source flow/lib/clock_attach.tcl
 source flow/lib/clock_sizing.tcl
+source flow/lib/clock_split.tcl
 source $::env(FLOW_BLOCK)/clock_tree.tcl
 load_stage $out/4_1_cts_trunk.odb
 estimate_parasitics -placement
@@ -13,6 +14,11 @@ read_sdc $sdc_func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
+estimate_parasitics -placement
+step_up_clock_buffers $clock_sink_slew $clock_buffer_slew $clock_buffer_sizes 4
+# Spread or slow leaf nets get a buffer among each group of their registers, and the new buffers and the
+# longer nets above them are sized again.
+regroup_clock_leaves $clock_sink_slew $clock_leaf_span $clock_leaf_sinks [lindex $clock_buffer_sizes 1]
 estimate_parasitics -placement
 step_up_clock_buffers $clock_sink_slew $clock_buffer_slew $clock_buffer_sizes 4
 foreach {pin delay} $useful_skew {

@@ -1,8 +1,20 @@
 source flow/lib/open.tcl
+source flow/lib/sram_inputs.tcl
+source $::env(FLOW_BLOCK)/global_route.tcl
 load_stage $out/4_2_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]
+
+# SRAM inputs, buffered beside their pins before the first routing
+estimate_parasitics -placement
+buffer_sram_inputs $sram_input_reach $sram_input_buffer $sram_input_buffer_distance
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+puts "after the SRAM input buffers (placement estimates)"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
 
 # resources
 # Lower layers lose more capacity, so that detailed routing finds room beside the pins.
@@ -28,6 +40,8 @@ report_check_types -max_slew -max_capacitance -max_fanout
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
+# SRAM input buffers that setup repair took out go back
+buffer_sram_inputs $sram_input_reach $sram_input_buffer $sram_input_buffer_distance
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $out/logs/congestion_incremental.rpt

@@ -1,0 +1,46 @@
+# buffers beside SRAM input pins
+# An SRAM input pin has almost no gate area (0.06 um2 in the run-time LEF), so a long met4 run into it
+# breaks the antenna ratio whatever diodes the router adds: run 12 left nine such nets of 500 to 800 um,
+# and their diodes then broke the slew limit. Every input pin whose driver stands farther than reach um
+# away gets a buffer of its own just outside the macro's halo, beside the pin's edge, so that the long run
+# ends on a standard-cell input and only a few microns of wire reach the pin. Timing repair may take such
+# a buffer out again, so the stage calls this once more after repair; a pin that still has its buffer is
+# within reach and is passed over.
+proc buffer_sram_inputs {reach buffer distance} {
+    set block [ord::get_db_block]
+    set step [ord::microns_to_dbu $distance]
+    set buffered {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [string match clk* [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set driver ""
+            foreach other [$net getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver $other
+                }
+            }
+            if {$driver eq ""} continue
+            lassign [$iterm getAvgXY] -> x y
+            lassign [$driver getAvgXY] -> driver_x driver_y
+            if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $reach} continue
+            # outside the nearest edge of the macro
+            set edges [list \
+                [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+                [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+                [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+                [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+            lassign [lindex [lsort -integer -index 0 $edges] 0] -> at_x at_y
+            set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+            insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+                -location [list [ord::dbu_to_microns $at_x] [ord::dbu_to_microns $at_y]] \
+                -buffer_name sram_input_buffer -net_name sram_input_net
+            lappend buffered $pin_name
+        }
+    }
+    puts "SRAM input pins buffered: [llength $buffered] (reach $reach um)"
+    return [llength $buffered]
+}
