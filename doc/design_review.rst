@@ -135,10 +135,10 @@ Each finding below is a concrete case worked through the plan against the requir
    * - T9
      - :doc:`plan` still says that both SRAM ports are clocked by ``clk_core`` and that the capture registers sit within 60 um of routed length of the read pins with half a period, 6.25 ns, less the access time. Row R10 and the SDC comment on the read-data limit say the same, but the host capture registers now stand far from the pins.
      - minor
-     - Fixed in :doc:`plan` and row R10, open in the SDC comment. The Memories and Timing plan sections, row R10 and the SDC comment must confine the 60 um rule and the half period to port 1 and give the host read a budget of its own. Launched at the falling edge after E and captured at E + 2, it has 18.75 ns less the access time, and its ``dout0`` nets meet the 22 fF limit only with a buffer beside each pin.
+     - Fixed in :doc:`plan`, row R10 and the SDC comment. The Memories and Timing plan sections, row R10 and the SDC comment must confine the 60 um rule and the half period to port 1 and give the host read a budget of its own. Launched at the falling edge after E and captured at E + 2, it has 18.75 ns less the access time, and its ``dout0`` nets meet the 22 fF limit only with a buffer beside each pin.
      - OpenSTA launches the host read at 6.25 ns and captures it at 25.0 ns. The latency table in :doc:`interface` (3, 7 and 8 cycles) matches the RTL, counted from the take to the response in all 12 bench runs.
    * - T10
      - The comment on the multicycle in the SDC gives no reason for leaving the history banks out.
      - minor
-     - Open. The reason is in :doc:`interface`. Port 0 of a history bank is written with each new sample and never read, and its ``dout0`` is unconnected. The comment must say so in one sentence.
+     - Fixed in the SDC comment. The reason is in :doc:`interface`. Port 0 of a history bank is written with each new sample and never read, and its ``dout0`` is unconnected.
      - OpenSTA finds no timing endpoint on ``dout0`` of the three history banks.

@@ -42,6 +42,8 @@ set_output_delay {*}$core_arrival -min 0.0 $test_outputs
 # A host read selects port 0 for one edge, holds its inputs and leaves the port idle at the next edge, and
 # the capture register loads at the edge after that, so read data has two cycles from the macro clock.
 # The testbench checks this order on every coefficient bank and the spur table (tb/port0_read_check.sv).
+# The history banks are left out: their port 0 is written with each new sample and never read, and their
+# dout0 pins are unconnected.
 set port0_macros [get_cells {u_fir.gen_pair*.u_pair.u_coef_bank.u_macro u_notch.u_spur_bank.u_macro}]
 set port0_capture [get_cells {u_fir.gen_pair*.u_pair.host_read_data* u_notch.u_seeder.spur_read_data*}]
 set_multicycle_path -setup 2 -from $port0_macros -to $port0_capture
@@ -49,8 +51,10 @@ set_multicycle_path -hold 1 -from $port0_macros -to $port0_capture
 
 # electrical limits
 # The SRAM address and mask pins carry a 0.04 ns limit that no cell meets at the slow corner; they are
-# held to this design-wide limit instead. Read data nets stay light so that the half-cycle read path
-# to the capture register holds.
+# held to this design-wide limit instead. Read data nets stay light: on port 1 the engine's capture
+# registers have half a period, 6.25 ns, less the access time; the host reads of port 0 are launched at the
+# falling edge and captured two edges later, 18.75 ns less the access time, and their long dout0 nets meet
+# the limit only with a buffer beside each pin.
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
 set_max_transition 0.75 [current_design]
 set_max_capacitance 0.022 [get_pins -of_objects $sram_cells -filter "direction == output"]
