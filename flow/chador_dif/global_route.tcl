@@ -6,3 +6,10 @@ set sram_input_reach 250.0
 # A buffer 8 um from an SRAM input pin, outside the 6 um halo, takes a long run off the pin.
 set sram_input_buffer sky130_fd_sc_hd__buf_4
 set sram_input_buffer_distance 8.0
+
+# electrical margins on the global routes
+# With 10% margins the global-route repair left no pin over 0.70 ns on its estimates, but extracted after
+# detailed routing 38 pins were over the 0.75 ns limit at ss (worst 0.95 ns) and one SRAM read-data pin
+# was at 28.39 fF against its 27.56 fF limit (run 14). Repair therefore aims 30% under both limits.
+set route_slew_margin 30
+set route_cap_margin 30

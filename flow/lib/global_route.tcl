@@ -37,7 +37,7 @@ report_check_types -max_slew -max_capacitance -max_fanout
 # wires are estimates, and unbounded it cycled between -0.6 and -1.2 ns for over 600 iterations.
 # Repair runs outside the incremental mode, which stopped inside repair_timing with GRT-0229 (an edge
 # usage of 65535); the incremental pass afterwards routes the changed nets.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 # SRAM input buffers that setup repair took out go back
@@ -55,7 +55,7 @@ if {$congested} {
 } else {
     repair_antennas -iterations 5 -ratio_margin $antenna_margin
     estimate_parasitics -global_routing
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
     detailed_placement
     global_route -start_incremental
     global_route -end_incremental -congestion_report_file $out/logs/congestion_antenna.rpt
