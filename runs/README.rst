@@ -207,6 +207,16 @@ tree. The records give the cause and the fix.
      - 0 router
      -
      - antenna nets 9 to 0, but hold, 137 slew and 6 capacitance misses and slower capture clocks; not in final
+   * - 14-leaves-and-sram-inputs
+     - ``140ef5b``
+     - GDS and whole sign-off
+     - +0.225 (func, ss, extracted)
+     - 0
+     - +0.043
+     - 0
+     - 0 router, 0 deck
+     - 806,961
+     - slack, clocks (91.8 ps) and antenna (0 nets) pass; electrical open on 38 slew pins and one SRAM read pin
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants
