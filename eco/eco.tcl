@@ -69,12 +69,13 @@ foreach master_name $macro_masters {
     }
 }
 
-# repair inside incremental global routing
-# The delay cells are gone from the Liberty, so hold is repaired with buffers.
+# repair on the extracted wires
+# The delay cells are gone from the Liberty, so hold is repaired with buffers. Repair runs before the
+# incremental global routing starts: inside it, repair_timing stopped with GRT-0703 (no routed segment at a
+# pin position) on run 14's database, because a resized cell's old detailed wires no longer met its pins.
 foreach {layer adjustment} $layer_adjustment {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
@@ -93,7 +94,13 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+# A new tie cell beside a held neighbour broke its padding on run 14's database; the legaliser then runs once
+# more with every cell free, which moves only the cells it must.
+if {[catch {check_placement -verbose}]} {
+    puts "placement check failed with unchanged cells held; legalising again"
+    detailed_placement
+    check_placement -verbose
+}
 
 # wires of changed nets
 # A net is routed again when its pins differ from the start, or when one of its cells was resized or moved.
@@ -113,9 +120,12 @@ foreach net [$block getNets] {
 }
 puts "routed nets taken out: $rerouted"
 
+# The incremental global routing starts only now, with the changed nets' wires taken out and the others'
+# wires matching their pins.
 # No overflow is allowed here. Allowed, it sent nets across coefficient bank 0, and detailed routing left
 # shorts against the macro. Without it a congested round ends here, with GRT-0232 once the reroutes run
 # out, which can take over half an hour.
+global_route -start_incremental
 global_route -end_incremental -congestion_report_file $eco_out/logs/congestion.rpt
 
 # decap and fill ahead of routing
@@ -145,6 +155,9 @@ puts "router violations: $violations"
 puts "antenna violations after $round repair rounds: $antennas"
 
 # comparison with the start
+# The tie cells' padding guards their legalisation only; cells placed after it (fill, diodes) may abut them,
+# and the flow's final stage also checks the placement without padding.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 global_connect
 check_placement -verbose
 write_snapshot $eco_out/final.snapshot [instance_places]
