@@ -217,6 +217,26 @@ tree. The records give the cause and the fix.
      - 0 router, 0 deck
      - 806,961
      - slack, clocks (91.8 ps) and antenna (0 nets) pass; electrical open on 38 slew pins and one SRAM read pin
+   * - 15-clean-checkout-pass
+     - ``54c2b83``
+     - clean checkout, GDS, whole sign-off and checks
+     - +0.250 (func, ss, extracted)
+     - 0
+     - +0.034
+     - 0
+     - 0 router, 0 deck
+     - 826,764
+     - SIGNOFF PASS, 28 passed; every project check passes; −0.019 ns with the update's capacitance
+   * - 16-eco-rehearsal
+     - run 14's database
+     - kit-update ECO to GDS
+     - +0.074 (update's extraction)
+     - 0
+     - +0.042
+     - 0
+     - 0 router
+     -
+     - 0.38% of cells changed; no ECO sign-off run
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants
