@@ -12,21 +12,25 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ![routed layout](runs/layout.png)
 
-Final layout of run 12, commit `eb4a3ff`: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
+Final layout of run 15, commit `54c2b83`: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
 
 ## Status
 
-The block goes from RTL to GDS at full size (`LANES` = 6) and through whole sign-off runs in modes `func` and
-`shift`. It is not signed off. Run 12 (commit `eb4a3ff`, runs/12-closure.rst) gave SIGNOFF FAIL with 25 checks
+The frozen build is signed off. One `make signoff` from a clean checkout of commit `54c2b83` (run 15,
+runs/15-clean-checkout-pass.rst) built the flow from synthesis to GDS and gave **SIGNOFF PASS** with 28 checks
 passed, among them function, coverage, mutants, gate-level simulation, equivalence, the RTL match, structure,
-crossings, placement, the grid, routing, slack, IR drop, DRC and LVS. Setup is +0.293 ns and hold +0.037 ns,
-and `make rcx-timing` keeps +0.031 ns with the kit update's capacitance. Three groups stay open, each with its
-figure in `signoff/pending`: 97 clock pins over the typical slew limit, 43 antenna diodes over the slew limit,
-and 9 antenna nets. A repeat of the whole run on the same database at `4ae6d3a`, with the pending list up to date
-and `--record`, gave SIGNOFF OPEN with 26 passed and wrote `runs/signoff.csv`. The repair stage on
-the routed database (`make route_repair`, run 13) mended the nine antenna nets, but its full reroute left hold
-misses at ff, more slew and capacitance misses and slower capture clock pins, so the final stage keeps run 12's
-routed database (runs/13-route-repair.rst).
+crossings, placement, the grid, routing, antenna, electrical, slack, clocks, IR drop, DRC and LVS, and every
+project check passed and failed on its bad input. `lock` was not applicable in that clone, which stood outside
+the project's folder; in the working checkout it passes. `signoff/pending` is empty.
+
+The closure changes since run 12 are in the tree stage (a clock buffer among each group of a spread leaf net's
+registers), the global-route stage (a buffer beside every SRAM input whose driver is over 250 um away, and
+electrical repair to 30% under the limits), runs 14 and 15.
+
+The kit-update ECO is not signed off. Its script completed on run 14's database (run 16): setup +0.074 ns at
+ss with the update's extraction, 0.38% of the standard cells changed, no router violations. It has not been run
+on run 15's signed database, no ECO sign-off run (`signoff/chador_dif_eco.toml`) exists, the hand-off views of
+the signed database have not been written, and release 1.0 is not named.
 
 ## RTL freeze
 
@@ -46,69 +50,64 @@ host reads of SRAM port 0 take a second cycle behind a port-0 clock gate, which 
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| `products_per_sample` (workload) | at least 48 | 48 | run 12, `eb4a3ff` |
-| `latency_spread_cycles` | 0 | 0 | run 12, `eb4a3ff` |
-| `agc_latency_cycles` | at most 8 | 6 | run 12, `eb4a3ff` |
-| bench runs | 12 pass, under 40 s | 12 pass (16 items) | run 12, `eb4a3ff` |
-| line and branch coverage | 90% | 99.84%, 99.86% | run 12, `eb4a3ff` |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | run 12, `eb4a3ff` |
-| planned cells | about 38,000 (ceiling 76,000 synthesized) | 94,807 after synthesis | run 12, `eb4a3ff` |
-| die area | 5.03 to 5.06 mm2 | 5.047 mm2 | run 12, `eb4a3ff` |
-| die aspect | 1.995 to 2.005 | 2.000 | run 12, `eb4a3ff` |
+| `products_per_sample` (workload) | at least 48 | 48 | run 15, `54c2b83` |
+| `latency_spread_cycles` | 0 | 0 | run 15, `54c2b83` |
+| `agc_latency_cycles` | at most 8 | 6 | run 15, `54c2b83` |
+| bench runs | 12 pass, under 40 s | 12 pass (16 items) | run 15, `54c2b83` |
+| line and branch coverage | 90% | 99.84%, 99.86% | run 15, `54c2b83` |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | run 15, `54c2b83` |
+| planned cells | about 38,000 (ceiling 76,000 synthesized) | 94,807 after synthesis | run 15, `54c2b83` |
+| die area | 5.03 to 5.06 mm2 | 5.047 mm2 | run 15, `54c2b83` |
+| die aspect | 1.995 to 2.005 | 2.000 | run 15, `54c2b83` |
 | utilization at the floorplan | 46% | 46.1% | `make check-floorplan_targets-ci`, `f3afe50` |
-| scan chains | 8, lengths within 10% | 8 chains, 418-bit pattern intact | `make checks`, `eb4a3ff` |
-| cells that the kit update bans | 0 | 0 | every stage report, `eb4a3ff` |
-| global routing overflow | 0 | 0 | run 12, `eb4a3ff` |
-| router violations | 0 | 0 | run 12, `eb4a3ff` |
-| antenna | 0 | 9 nets | run 12, `eb4a3ff` |
-| setup, `func`, ss (SRAM paths are estimates) | at least 0 | +0.293 ns | run 12, `eb4a3ff` |
-| hold, all modes and corners | at least 0 | +0.037 ns (ff) | run 12, `eb4a3ff` |
-| slew at ss | 0.75 ns | 43 pins over, 0.903 ns | run 12, `eb4a3ff` |
-| clock-pin slew at typical | 150 ps | 97 pins over, 352.2 ps | run 12, `eb4a3ff` |
-| `clk_core` port registers against the mean arrival (sign-off) | 0.5 ns | 0.333 ns | run 12, `eb4a3ff` |
-| `clk_core` port registers against the mean arrival (project) | 0.375 ns | +0.218 ns | `make checks`, `eb4a3ff` |
-| static IR drop per rail (estimate, SRAMs at 5 mW) | 3% | 0.79% (14.3 mV) on VSS | run 12, `eb4a3ff` |
-| LVS | clean | clean | run 12, `eb4a3ff` |
-| DRC (kit's KLayout deck, density not checked) | clean | clean | run 12, `eb4a3ff` |
-| power on the workload (estimate, SRAMs at 5 mW) | none set | 118.0 mW (macros 48.3, clock 18.1) | run 12, `eb4a3ff` |
-| hold-buffer share of cell area | under 8% | 0.03% | `make checks`, `eb4a3ff` |
-| setup at ss with the update's extraction rules | at least 0 | +0.031 ns (`clk_core`), +0.198 ns (`hclk`) | `make rcx-timing`, `eb4a3ff` |
-| unknown control outputs after reset (R2) | 0 | 0 | `make checks`, `eb4a3ff` |
-| port-0 host reads captured two edges after the read edge | every read | 1,032, 1,032, 1,033 and 518 reads | `make check-port0_read`, `eb4a3ff` |
+| scan chains | 8, lengths within 10% | 8 chains, 418-bit pattern intact | `make checks`, run 15, `54c2b83` |
+| cells that the kit update bans | 0 | 0 | `make checks`, run 15, `54c2b83` |
+| global routing overflow | 0 | 0 | run 15, `54c2b83` |
+| router violations | 0 | 0 | run 15, `54c2b83` |
+| antenna | 0 | 0 nets | run 15, `54c2b83` |
+| setup, `func`, ss (SRAM paths are estimates) | at least 0 | +0.250 ns | run 15, `54c2b83` |
+| hold, all modes and corners | at least 0 | +0.034 ns (ff) | run 15, `54c2b83` |
+| slew at ss | 0.75 ns | 0 pins over, worst 0.486 ns | run 15, `54c2b83` |
+| clock-pin slew at typical | 150 ps | 0 pins over, worst 93.3 ps | run 15, `54c2b83` |
+| `clk_core` port registers against the mean arrival (sign-off) | 0.5 ns | 0.360 ns | run 15, `54c2b83` |
+| `clk_core` port registers against the mean arrival (project) | 0.375 ns | +0.284 ns | `make checks`, run 15, `54c2b83` |
+| static IR drop per rail (estimate, SRAMs at 5 mW) | 3% | 0.81% (14.5 mV) on VSS | run 15, `54c2b83` |
+| LVS | clean | clean | run 15, `54c2b83` |
+| DRC (kit's KLayout deck, density not checked) | clean | clean | run 15, `54c2b83` |
+| power on the workload (estimate, SRAMs at 5 mW) | none set | 119.6 mW (macros 48.3, clock 18.4) | run 15, `54c2b83` |
+| hold-buffer share of cell area | under 8% | 0.05% | `make checks`, run 15, `54c2b83` |
+| setup at ss with the update's extraction rules (frozen build) | at least 0 after the ECO | −0.019 ns (`clk_core`), +0.396 ns (`hclk`) | `make rcx-timing`, run 15, `54c2b83` |
+| unknown control outputs after reset (R2) | 0 | 0 | `make checks`, run 15, `54c2b83` |
+| port-0 host reads captured two edges after the read edge | every read | every read, seven bad patches each fail | `make check-port0_read`, run 15, `54c2b83` |
+| ECO: changed standard cells (run 14's database) | under 5% | 0.38% | `make eco`, run 16, `c258657` |
+| ECO: setup at ss with the update's extraction (run 14's database) | at least 0 | +0.074 ns | `make eco`, run 16, `c258657` |
 
 Slack on paths that start or end at an SRAM rests on the SRAMs' typical-only Liberty, derated 10%, so those
 figures are estimates, as are power and IR drop, which count each SRAM at its stated 5 mW.
 
 ## Open items
 
-Each open item that sign-off reports has a row in `signoff/pending`.
+Sign-off reports nothing open for the frozen build, and `signoff/pending` is empty. Open besides:
 
-- 97 clock pins are over 150 ps at typical (352.2 ps). They are the host read capture registers, which the
-  placer spread between the macro pins and the register block once their paths had two cycles, behind one
-  `clkbuf_16` for up to 20 of them. The repair stage splits such nets among new buffers, but after its full
-  reroute they were slower (run 13), so the split belongs in the tree stage.
-- 43 pins are over the 0.75 ns slew limit at ss (0.903 ns), all antenna diodes that the detailed-routing rounds
-  added after the last electrical repair. The routing stage repairs slew after the global-route diodes, but not
-  after the detailed-routing rounds.
-- 9 antenna nets are long met4 runs into SRAM inputs, mostly the spur table's `din0`, which further diodes did not
-  mend. The repair stage's buffer beside each such input mended them in run 13, whose database was not taken.
-- The clock tree is the tool's H-tree from a root buffer at each clock pin, with gates placed at their registers
-  and one deliberate skew. A trunk planned along the band and non-default rules on the clock nets were not built,
-  because the tree's repair stopped on ODB-0445 with a rule applied in earlier runs.
+- Kit-update ECO: run only on run 14's database (run 16), not on run 15's signed one. No ECO sign-off run, and
+  `make signoff` does not yet rebuild the ECO. With the update's capacitance the frozen build misses setup by
+  19 ps at ss on `clk_core` (`make rcx-timing`), which the ECO must repair; on run 14's database it did.
+- Hand-off views (`make handoff`) of the signed database were not written, and release 1.0 is not named.
+- The clock tree is the tool's H-tree from a root buffer at each clock pin, with gates placed at their
+  registers, leaf nets regrouped by position and one deliberate skew. A trunk planned along the band and
+  non-default rules on the clock nets were not built, because the tree's repair stopped on ODB-0445 with a rule
+  applied in earlier runs.
 - The block is 2.5 times its planned 38,000 cells (runs/01-synthesis.rst).
 - The specification gives no driver, load or shift-mode budget for the ports. The sign-off configuration sets
   `buf_4`, 10 fF and the ADC side's 5 ns budget for them, as the SDC has.
-- The kit-update ECO (`make eco`) has run only on run 09's database, where its repair changed 1.53% of cells
-  but incremental global routing did not finish in 80 minutes in that floorplan's full 40 um strip. It has not
-  run on the current database, and no ECO sign-off run exists.
-- The SDC limits the SRAM output pins to 22 fF, but the worst pin at sign-off is 25.46 fF (history bank 2
-  `dout1[26]`, within the 27.56 fF Liberty limit), so the SDC limit is not taking effect in repair. The update's
-  +12% wire capacitance could take it over the Liberty limit.
+- The SDC limits the SRAM output pins to 22 fF, but the worst pin at sign-off is 26.39 fF (history bank 1
+  `dout1[2]`, within the 27.56 fF Liberty limit), so the SDC limit is not taking effect in repair.
 - The abstract LEF gives each supply two pins with the same shapes (`VDD` and `VDD_feed`, `VSS` and `VSS_feed`),
-  because the database holds the feed terminals beside the supply nets' own. The hand-off views of the current
-  database have not been written (`make handoff` was not run on it).
+  because the database holds the feed terminals beside the supply nets' own.
 - The port-0 read check probes inside the design, which the sign-off bench does not allow, so it runs as the
   project's check with its own design copy, on RTL only.
+- The repair stage on the routed database (`make route_repair`) is not part of the flow to GDS; its full
+  reroute lost hold and slew in run 13.
 
 ## Tools
 
@@ -142,17 +141,16 @@ It checks the tools, then runs `make ci`, which took 24 minutes on a shared mach
 | `make cts`, `make global_route`, `make route`, `make final`, `make gds` | the later stages, each from the one before |
 | `make route_repair` | the repair stage on the routed database: extraction, clock-net sizing and splitting, buffers at SRAM inputs over the antenna ratio, electrical, setup and hold repair, routing again with antenna rounds and fill |
 | `make kit-update`, `make kit-update-bad` | the kit update's Liberty without the banned cells and its extraction rules with met1 to met4 capacitance +12%, in `build/kit_update`, each checked, and the checks on bad inputs |
-| `make eco` | the kit-update ECO on the signed database, into `build/flow/chador_dif_eco`, with its changed-cell count (`make eco-check`); sign-off configuration `signoff/chador_dif_eco.toml` |
+| `make eco` | the kit-update ECO on the final database (`ECO_START`), into `build/flow/chador_dif_eco`, with its changed-cell count (`make eco-check`); sign-off configuration `signoff/chador_dif_eco.toml` |
 | `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run, then the project's checks |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF at max and min RC, sign-off SDCs, Liberty per corner |
 | `make checks`, `make checks-bad` | the project's own checks, and each one on its bad input |
 | `make signoff-function` | the sign-off tool's function group with coverage |
 | `make picture` | `runs/layout.png` from the final DEF |
 
-Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder. In run 12
-on 15 cores, synthesis took 3 minutes, the floorplan to the tree 21, global routing with its repair 9, detailed
-routing with three antenna rounds 48, the final database and GDS 4, and the whole sign-off run 41; one `make
-signoff` from a clean checkout of `f5258f1` took 2 h 18 min (run 09).
+Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder. One `make
+signoff` from a clean checkout of `54c2b83` (run 15) took 92 minutes to GDS on 15 cores, about 40 minutes of
+sign-off and 20 of project checks, 2 h 32 min in all, with a shared machine for part of it.
 
 ## Checks
 
