@@ -285,7 +285,7 @@ Timing is signed off at ss_100C_1v60 for setup and hold and at ff_n40C_1v95 for 
 Clock trees
 ~~~~~~~~~~~
 
-Each clock port drives a root buffer beside its pin, and the tree below it is an H-tree over the register sinks, built for ``clk_core`` across the whole die and for ``hclk`` over the north-west zone. The SRAMs' port-1 clock pins join the nearest leaf of the finished register tree. Every clock gate is placed at the middle of the registers it clocks, builds its own subtree there, and joins the register tree at the point whose arrival, plus the gate and its subtree, comes closest to the mean register arrival. Port 0 of each SRAM has a gate of its own and joins in the same way.
+Each clock port drives a root buffer beside its pin, and the tree below it is an H-tree over the register sinks, built for ``clk_core`` across the whole die and for ``hclk`` over the north-west zone. The SRAMs' port-1 clock pins join the nearest leaf of the finished register tree. Every clock gate is placed at the middle of the registers it clocks, builds its own subtree there, and joins the register tree at the point whose arrival, plus the gate and its subtree, comes closest to the mean register arrival. Port 0 of each SRAM has a gate of its own and joins in the same way. The tree builder puts a leaf buffer at its own tap point rather than among its sinks, so after the tree is built each leaf net whose registers span more than 150 um (width plus height) or whose slowest sink passes 0.18 ns at ss gets a clock buffer at the middle of each group of its registers, groups of at most 150 um and 16 sinks, which keeps a ``clkbuf_8``'s sinks near 0.12 ns on placed wires.
 
 The targets follow from the limits and the period.
 
