@@ -93,6 +93,8 @@ Sign-off reports nothing open for the frozen build, and `signoff/pending` is emp
   `make signoff` does not yet rebuild the ECO. With the update's capacitance the frozen build misses setup by
   19 ps at ss on `clk_core` (`make rcx-timing`), which the ECO must repair; on run 14's database it did.
 - Hand-off views (`make handoff`) of the signed database were not written, and release 1.0 is not named.
+- doc/integration.rst still gives run 12's figures (pins, clock arrivals, IR, power) and calls the block unsigned;
+  it has not been redone from run 15.
 - The clock tree is the tool's H-tree from a root buffer at each clock pin, with gates placed at their
   registers, leaf nets regrouped by position and one deliberate skew. A trunk planned along the band and
   non-default rules on the clock nets were not built, because the tree's repair stopped on ODB-0445 with a rule
