@@ -237,6 +237,16 @@ tree. The records give the cause and the fix.
      - 0 router
      -
      - 0.38% of cells changed; no ECO sign-off run
+   * - 17-eco-signed
+     - ``c258657`` on run 15's database
+     - kit-update ECO to GDS, partial ECO sign-off, hand-off views
+     - +0.074 (update's extraction)
+     - 0
+     - +0.054
+     - 0
+     - 0 router
+     -
+     - 0.03% of cells changed; 11 hold-buffer nets left unrouted, one SRAM read pin over capacitance
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants

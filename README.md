@@ -27,10 +27,11 @@ The closure changes since run 12 are in the tree stage (a clock buffer among eac
 registers), the global-route stage (a buffer beside every SRAM input whose driver is over 250 um away, and
 electrical repair to 30% under the limits), runs 14 and 15.
 
-The kit-update ECO is not signed off. Its script completed on run 14's database (run 16): setup +0.074 ns at
-ss with the update's extraction, 0.38% of the standard cells changed, no router violations. It has not been run
-on run 15's signed database, no ECO sign-off run (`signoff/chador_dif_eco.toml`) exists, the hand-off views of
-the signed database have not been written, and release 1.0 is not named.
+The kit-update ECO is not signed off. On run 15's signed database (run 17) it changed 0.03% of the standard
+cells and met setup (+0.074 ns) and hold with the update's extraction, but a partial ECO sign-off run found the
+nets of its 11 new hold buffers unrouted and one SRAM read-data pin at 29.22 fF against 27.56 fF. `make handoff`
+wrote and checked the hand-off views of the signed database (run 17); those of the ECO database were not written,
+and release 1.0 is not named.
 
 ## RTL freeze
 
@@ -79,8 +80,9 @@ host reads of SRAM port 0 take a second cycle behind a port-0 clock gate, which 
 | setup at ss with the update's extraction rules (frozen build) | at least 0 after the ECO | −0.019 ns (`clk_core`), +0.396 ns (`hclk`) | `make rcx-timing`, run 15, `54c2b83` |
 | unknown control outputs after reset (R2) | 0 | 0 | `make checks`, run 15, `54c2b83` |
 | port-0 host reads captured two edges after the read edge | every read | every read, seven bad patches each fail | `make check-port0_read`, run 15, `54c2b83` |
-| ECO: changed standard cells (run 14's database) | under 5% | 0.38% | `make eco`, run 16, `c258657` |
-| ECO: setup at ss with the update's extraction (run 14's database) | at least 0 | +0.074 ns | `make eco`, run 16, `c258657` |
+| ECO: changed standard cells (signed database) | under 5% | 0.03% | `make eco`, run 17, `c258657` |
+| ECO: setup at ss with the update's extraction (signed database) | at least 0 | +0.074 ns | `make eco`, run 17, `c258657` |
+| ECO: whole sign-off | SIGNOFF PASS | not run; partial run fails routing (11 open nets), parasitics, electrical | run 17, `c258657` |
 
 Slack on paths that start or end at an SRAM rests on the SRAMs' typical-only Liberty, derated 10%, so those
 figures are estimates, as are power and IR drop, which count each SRAM at its stated 5 mW.
@@ -89,10 +91,11 @@ figures are estimates, as are power and IR drop, which count each SRAM at its st
 
 Sign-off reports nothing open for the frozen build, and `signoff/pending` is empty. Open besides:
 
-- Kit-update ECO: run only on run 14's database (run 16), not on run 15's signed one. No ECO sign-off run, and
-  `make signoff` does not yet rebuild the ECO. With the update's capacitance the frozen build misses setup by
-  19 ps at ss on `clk_core` (`make rcx-timing`), which the ECO must repair; on run 14's database it did.
-- Hand-off views (`make handoff`) of the signed database were not written, and release 1.0 is not named.
+- Kit-update ECO: the script leaves the nets of buffers that repair adds unrouted (11 hold buffers in run 17),
+  and one SRAM read-data net passes the macro's 27.56 fF limit with the update's capacitance; it needs a buffer
+  beside the pin. No whole ECO sign-off run exists, and `make signoff` does not yet rebuild the ECO. The frozen
+  build misses setup by 19 ps at ss with the update's capacitance (`make rcx-timing`); the ECO repairs it.
+- Hand-off views of the ECO database were not written, and release 1.0 is not named.
 - doc/integration.rst still gives run 12's figures (pins, clock arrivals, IR, power) and calls the block unsigned;
   it has not been redone from run 15.
 - The clock tree is the tool's H-tree from a root buffer at each clock pin, with gates placed at their
