@@ -155,14 +155,38 @@ SIGNOFF := signoff run signoff/$(BLOCK).toml
 SIGNOFF_JOBS ?= 8
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which later runs are held to.
 SIGNOFF_ARGS ?=
-.PHONY: signoff signoff-function signoff-early
+.PHONY: signoff signoff-frozen signoff-eco signoff-function signoff-early
 
-# the whole sign-off, from a clean checkout through GDS, then the project's own checks
-# The checks run whatever the verdict. The target fails when a check fails, and otherwise with the command.
-signoff: $(FLOW_OUT)/6_final.gds power-sources-check
-	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(FLOW_OUT)/signoff.status
-	$(MAKE) -k checks checks-bad rcx-timing
-	exit $$(cat $(FLOW_OUT)/signoff.status)
+# the whole sign-off, from a clean checkout: the frozen build through GDS, then its sign-off and the
+# project's checks, and beside them the kit-update ECO on that database, then its own sign-off and checks
+# The checks run whatever the verdicts. The target fails when any sign-off run or check fails.
+signoff:
+	rm -f $(SIGNOFF_STATUS)/*.status
+	$(MAKE) $(FLOW_OUT)/6_final.gds power-sources-check
+	$(MAKE) -j 2 signoff-frozen signoff-eco
+	@for status in $(SIGNOFF_STATUS)/*.status; do echo "$$(basename $$status .status): exit $$(cat $$status)"; done
+	@! grep -qv '^0$$' $(SIGNOFF_STATUS)/*.status
+
+SIGNOFF_STATUS := build/signoff-status
+
+$(SIGNOFF_STATUS):
+	mkdir -p $@
+
+# The frozen build's sign-off runs with the ECO round beside it, so the two share the cores.
+signoff-frozen: | $(SIGNOFF_STATUS)
+	$(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/signoff_frozen.status
+	$(MAKE) -k checks checks-bad rcx-timing; echo $$? > $(SIGNOFF_STATUS)/checks_frozen.status
+
+# The ECO database's own sign-off, then every project check on it. The checks of RTL and netlist read the
+# same files as the frozen build's; those of a database read the ECO's.
+ECO_CHECKS := CHECKS_OUT=build/checks-eco CHECK_PLACED_DB=$(ECO_OUT)/6_final.odb CHECK_CTS_DB=$(ECO_OUT)/6_final.odb \
+    CHECK_ROUTED_DB=$(ECO_OUT)/6_final.odb CHECK_SCAN_DB=$(ECO_OUT)/6_final.odb
+
+signoff-eco: | $(SIGNOFF_STATUS)
+	$(MAKE) eco; echo $$? > $(SIGNOFF_STATUS)/eco.status
+	signoff run signoff/$(BLOCK)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS); echo $$? > $(SIGNOFF_STATUS)/signoff_eco.status
+	$(MAKE) -k $(ECO_CHECKS) checks checks-bad eco-check eco-check-bad kit-update-bad; \
+	    echo $$? > $(SIGNOFF_STATUS)/checks_eco.status
 
 signoff-function:
 	$(SIGNOFF) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out build/signoff/function

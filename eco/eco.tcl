@@ -1,7 +1,12 @@
 source eco/common.tcl
+source eco/fixes.tcl
 open_eco_database $::env(ECO_START)
 set block [ord::get_db_block]
 file mkdir $eco_out/logs
+
+# SRAM read-data pins are buffered above this load at the slow corner, 91% of the macro views' 27.56 fF,
+# since sign-off's extraction of a rerouted pin net can differ from the estimate that this round reads.
+set sram_output_limit_ff 25.0
 
 proc net_pins {net} {
     set names {}
@@ -70,13 +75,12 @@ foreach master_name $macro_masters {
 }
 
 # repair on the extracted wires
-# The delay cells are gone from the Liberty, so hold is repaired with buffers. Repair runs before the
-# incremental global routing starts: inside it, repair_timing stopped with GRT-0703 (no routed segment at a
-# pin position) on run 14's database, because a resized cell's old detailed wires no longer met its pins.
-foreach {layer adjustment} $layer_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
+# The delay cells are gone from the Liberty, so hold is repaired with buffers. The round runs no global
+# routing: inside global_route -start_incremental, repair_timing stopped with GRT-0703 (no routed segment at
+# a pin position) on run 14's database, because a resized cell's old detailed wires no longer met its pins.
 repair_design -slew_margin 10 -cap_margin 10
+buffer_sram_outputs $sram_output_limit_ff sky130_fd_sc_hd__buf_4 8
+split_slow_wires sky130_fd_sc_hd__buf_6
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
 report_eco_timing "after repair, extracted with estimates on changed nets"
@@ -120,13 +124,10 @@ foreach net [$block getNets] {
 }
 puts "routed nets taken out: $rerouted"
 
-# The incremental global routing starts only now, with the changed nets' wires taken out and the others'
-# wires matching their pins.
-# No overflow is allowed here. Allowed, it sent nets across coefficient bank 0, and detailed routing left
-# shorts against the macro. Without it a congested round ends here, with GRT-0232 once the reroutes run
-# out, which can take over half an hour.
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file $eco_out/logs/congestion.rpt
+# guides for the new nets
+# The nets whose wires were taken out keep the guides of the signed database's global routing, which cover
+# their pins unless a cell moved. New nets have none.
+guide_new_nets {met1 met2 met3 met4}
 
 # decap and fill ahead of routing
 filler_placement [concat $decap_cells $fill_cells]
@@ -153,6 +154,12 @@ if {[file exists $eco_out/logs/route_drc.rpt]} {
 }
 puts "router violations: $violations"
 puts "antenna violations after $round repair rounds: $antennas"
+set open [open_nets]
+puts "nets left without wires: [llength $open] [lrange $open 0 19]"
+if {[llength $open]} {
+    write_db $eco_out/6_final.failed.odb
+    error "[llength $open] nets were left without wires"
+}
 
 # comparison with the start
 # The tie cells' padding guards their legalisation only; cells placed after it (fill, diodes) may abut them,

@@ -1,6 +1,6 @@
 ECO_OUT ?= $(FLOW_OUT)_eco
 ECO_START ?= $(FLOW_OUT)/6_final.odb
-ECO_THREADS ?= 4
+ECO_THREADS ?= 6
 KIT_UPDATE_OUT ?= build/kit_update
 
 # the kit update
@@ -72,7 +72,8 @@ kit-update-bad: kit-update
 # instead of the flow's stage keys.
 ECO_RUN = ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) ECO_THREADS=$(ECO_THREADS) KIT_UPDATE_LIB=$(KIT_UPDATE_LIB) KIT_UPDATE_RCX=$(KIT_UPDATE_RCX) \
     KIT_UPDATE_CAP_SCALE=$(KIT_UPDATE_CAP_SCALE) ECO_CHANGE_LIMIT_PCT=$(ECO_CHANGE_LIMIT_PCT) $(OPENROAD)
-ECO_SCRIPTS := eco/common.tcl eco/compare.tcl $(COMMON)
+ECO_EXTRACT_SCRIPTS := eco/common.tcl eco/compare.tcl $(COMMON)
+ECO_SCRIPTS := $(ECO_EXTRACT_SCRIPTS) eco/fixes.tcl
 
 eco: $(ECO_OUT)/6_final.gds $(ECO_OUT)/final/ss.spef
 
@@ -81,7 +82,7 @@ $(ECO_OUT)/start.key: FORCE | $(ECO_OUT)/logs
 	@sha256sum $(ECO_START) | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: start database changed"; fi
 
-$(ECO_OUT)/start/ss.spef: $(ECO_OUT)/start.key eco/extract.tcl $(ECO_SCRIPTS) $(KIT_UPDATE_LIB)/checked $(KIT_UPDATE_RCX)/checked
+$(ECO_OUT)/start/ss.spef: $(ECO_OUT)/start.key eco/extract.tcl $(ECO_EXTRACT_SCRIPTS) $(KIT_UPDATE_LIB)/checked $(KIT_UPDATE_RCX)/checked
 	ECO_EXTRACT_DB=$(ECO_START) ECO_EXTRACT_OUT=$(ECO_OUT)/start $(ECO_RUN) eco/extract.tcl \
 	    -log $(ECO_OUT)/logs/extract_start.log
 
@@ -94,7 +95,7 @@ $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb $(LIB)/gds.py
 	mv $(ECO_OUT)/6_final.tmp.gds $@
 
 # timing of the ECO database on its own extraction
-$(ECO_OUT)/final/ss.spef: $(ECO_OUT)/6_final.odb eco/extract.tcl $(ECO_SCRIPTS)
+$(ECO_OUT)/final/ss.spef: $(ECO_OUT)/6_final.odb eco/extract.tcl $(ECO_EXTRACT_SCRIPTS)
 	ECO_EXTRACT_DB=$(ECO_OUT)/6_final.odb ECO_EXTRACT_OUT=$(ECO_OUT)/final $(ECO_RUN) eco/extract.tcl \
 	    -log $(ECO_OUT)/logs/extract_final.log
 
@@ -121,3 +122,19 @@ eco-check-bad:
 	    $(ECO_OUT)/start.snapshot > $(ECO_BAD)/moved.snapshot
 	$(EXPECT_FAIL) "standard cells changed" $(call ECO_COMPARE,compare_moved,$(ECO_BAD)/moved.snapshot)
 	@echo "the ECO comparison failed on each bad snapshot as expected"
+
+# hand-off views of the ECO database
+# The same targets as the signed database's, on the ECO's database and stream, with the updated kit's
+# Liberty and extraction rules; the macros keep their typical view at both corners.
+ECO_HANDOFF = HANDOFF_OUT=$(ECO_OUT)/handoff HANDOFF_DB=$(ECO_OUT)/6_final.odb HANDOFF_GDS_SOURCE=$(ECO_OUT)/6_final.gds \
+    HANDOFF_LIBS_ss="$(KIT_UPDATE_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(foreach m,$(MACROS),$(FLOW_VIEWS)/$(m).lib)" \
+    HANDOFF_LIBS_ff="$(KIT_UPDATE_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(foreach m,$(MACROS),$(FLOW_VIEWS)/$(m).lib)" \
+    HANDOFF_RCX_RULES_ss=$(KIT_UPDATE_RCX)/rules.openrcx.sky130A.max.calibre \
+    HANDOFF_RCX_RULES_ff=$(KIT_UPDATE_RCX)/rules.openrcx.sky130A.min.calibre
+
+.PHONY: handoff-eco handoff-eco-bad
+handoff-eco: kit-update
+	$(MAKE) $(ECO_HANDOFF) handoff
+
+handoff-eco-bad: kit-update
+	$(MAKE) $(ECO_HANDOFF) handoff-bad
