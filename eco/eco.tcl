@@ -80,7 +80,7 @@ foreach master_name $macro_masters {
 # a pin position) on run 14's database, because a resized cell's old detailed wires no longer met its pins.
 repair_design -slew_margin 10 -cap_margin 10
 buffer_sram_outputs $sram_output_limit_ff sky130_fd_sc_hd__buf_4 8
-split_slow_wires sky130_fd_sc_hd__buf_6
+mend_slow_wires {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16}
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
 report_eco_timing "after repair, extracted with estimates on changed nets"
@@ -127,7 +127,13 @@ puts "routed nets taken out: $rerouted"
 # guides for the new nets
 # The nets whose wires were taken out keep the guides of the signed database's global routing, which cover
 # their pins unless a cell moved. New nets have none.
-guide_new_nets {met1 met2 met3 met4}
+set new_insts {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        dict set new_insts [$inst getName] 1
+    }
+}
+guide_new_nets $new_insts {met1 met2 met3 met4}
 
 # decap and fill ahead of routing
 filler_placement [concat $decap_cells $fill_cells]

@@ -91,13 +91,15 @@ proc buffer_sram_outputs {limit_ff buffer distance} {
 }
 
 # long wires over the slew limit
-# The update's resistance-capacitance product degrades the slew along a long wire more than at the driver.
-# repair_design left one such pin (a 480 um two-pin net from a clkbuf_8, 0.768 ns at the load against
-# 0.75) because the larger drivers are banned. Each standard-cell input over the slew limit, on a net with
-# one standard-cell driver, gets a buffer halfway along the straight line from its driver.
-proc split_slow_wires {buffer} {
+# The update's capacitance degrades the slew along a long wire more than at its driver. repair_design left
+# one such pin on run 15's database (wire26970/A, 0.768 ns against 0.75 at the end of a 480 um net from a
+# clkbuf_8 across coefficient bank 1), since its wire crosses a macro and no buffer can stand halfway.
+# The driver of each standard-cell input left over the limit is swapped for the first stronger buffer
+# that brings the pin under it (buf_12 gave 0.61 ns there); a driver that is no buffer, or a pin that
+# stays over, is reported and left to sign-off.
+proc mend_slow_wires {stronger} {
     set block [ord::get_db_block]
-    set split 0
+    set mended 0
     foreach pin_name [limit_violators slew] {
         set iterm [$block findITerm $pin_name]
         if {$iterm eq "NULL" || ![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
@@ -107,86 +109,130 @@ proc split_slow_wires {buffer} {
         set driver ""
         foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal]} {
-                set driver $other
+                set driver [$other getInst]
             }
         }
-        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
-            puts "slew pin $pin_name has no standard-cell driver and is left"
+        if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} {
+            puts "slew pin $pin_name has no buffer for a driver and is left"
             continue
         }
-        lassign [$iterm getAvgXY] -> x y
-        lassign [$driver getAvgXY] -> driver_x driver_y
-        set at_x [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]]
-        set at_y [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]
-        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
-            -location [list $at_x $at_y] -buffer_name slew_split_buffer -net_name slew_split_net
-        puts "slew pin $pin_name split at ($at_x, $at_y)"
-        incr split
+        set original [[$driver getMaster] getName]
+        set fixed 0
+        foreach cell [lrange $stronger [expr {[lsearch $stronger $original] + 1}] end] {
+            replace_cell [$driver getName] $cell
+            if {$pin_name ni [limit_violators slew]} {
+                puts "slew pin $pin_name mended: driver [$driver getName] $original to $cell"
+                set fixed 1
+                incr mended
+                break
+            }
+        }
+        if {!$fixed} {
+            replace_cell [$driver getName] $original
+            puts "slew pin $pin_name stays over the limit with every stronger driver"
+        }
     }
-    puts "slow wires split: $split"
-    return $split
+    puts "slow wires mended: $mended"
+    return $mended
 }
 
 # guides for nets that have neither wires nor guides
 # Global routing in incremental mode routes only the nets that change while it is open, and it does not
-# take changes in a session where it has not routed first (run 17 left 11 new nets with no wires). So
-# every net that the ECO creates gets guides here: the gcells around its pins, on met1 to met4, which the
-# detailed router routes within. Nets that were routed before keep their own guides.
-proc guide_new_nets {layers} {
+# take changes in a session where it has not routed first (run 17 left 11 new nets with no wires). A new
+# net is cut from an old one by the buffers that repair inserts, so it takes the guides of the first net
+# with guides found by walking back through its new drivers, which cover the old route and its pins. The
+# gcells around its pins on met1 to met4 serve only where no such net is found. Gcell boxes alone sent
+# the long nets across the macros and left 433 router violations after three iterations on run 15's
+# database.
+proc guide_source {net new_insts} {
+    for {set depth 0} {$depth < 20} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![dict exists $new_insts [$driver getName]]} {
+            return ""
+        }
+        set input ""
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+            }
+        }
+        if {$input eq ""} {
+            return ""
+        }
+        if {[llength [$input getGuides]]} {
+            return $input
+        }
+        set net $input
+    }
+    return ""
+}
+
+proc gcell_box {net} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+    set die [$block getDieArea]
+    set x0 [$die xMax]
+    set y0 [$die yMax]
+    set x1 [$die xMin]
+    set y1 [$die yMin]
+    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set gx0 [$die xMin]
+    foreach x [$grid getGridX] {
+        if {$x <= $x0} { set gx0 $x }
+    }
+    set gy0 [$die yMin]
+    foreach y [$grid getGridY] {
+        if {$y <= $y0} { set gy0 $y }
+    }
+    set gx1 [$die xMax]
+    foreach x [lreverse [$grid getGridX]] {
+        if {$x > $x1} { set gx1 $x }
+    }
+    set gy1 [$die yMax]
+    foreach y [lreverse [$grid getGridY]] {
+        if {$y > $y1} { set gy1 $y }
+    }
+    return [odb::new_Rect $gx0 $gy0 $gx1 $gy1]
+}
+
+proc guide_new_nets {new_insts layers} {
     set block [ord::get_db_block]
     set tech [ord::get_db_tech]
-    set grid [$block getGCellGrid]
-    set xs [$grid getGridX]
-    set ys [$grid getGridY]
-    set die [$block getDieArea]
-    set guided 0
+    set copied 0
+    set boxed 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
         if {[$net getITermCount] + [$net getBTermCount] < 2} continue
-        set x0 [$die xMax]
-        set y0 [$die yMax]
-        set x1 [$die xMin]
-        set y1 [$die yMin]
-        foreach iterm [$net getITerms] {
-            set box [$iterm getBBox]
-            set x0 [expr {min($x0, [$box xMin])}]
-            set y0 [expr {min($y0, [$box yMin])}]
-            set x1 [expr {max($x1, [$box xMax])}]
-            set y1 [expr {max($y1, [$box yMax])}]
+        set source [guide_source $net $new_insts]
+        if {$source ne ""} {
+            foreach guide [$source getGuides] {
+                odb::dbGuide_create $net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
+            }
+            puts "guides for [$net getName] from [$source getName]"
+            incr copied
+        } else {
+            set box [gcell_box $net]
+            foreach name $layers {
+                set layer [$tech findLayer $name]
+                odb::dbGuide_create $net $layer $layer $box 0
+            }
+            puts [format "guides for %s: gcells around its pins, %.1f x %.1f um" [$net getName] \
+                [ord::dbu_to_microns [$box dx]] [ord::dbu_to_microns [$box dy]]]
+            incr boxed
         }
-        foreach bterm [$net getBTerms] {
-            set box [$bterm getBBox]
-            set x0 [expr {min($x0, [$box xMin])}]
-            set y0 [expr {min($y0, [$box yMin])}]
-            set x1 [expr {max($x1, [$box xMax])}]
-            set y1 [expr {max($y1, [$box yMax])}]
-        }
-        set gx0 [$die xMin]
-        foreach x $xs {
-            if {$x <= $x0} { set gx0 $x }
-        }
-        set gy0 [$die yMin]
-        foreach y $ys {
-            if {$y <= $y0} { set gy0 $y }
-        }
-        set gx1 [$die xMax]
-        foreach x [lreverse $xs] {
-            if {$x > $x1} { set gx1 $x }
-        }
-        set gy1 [$die yMax]
-        foreach y [lreverse $ys] {
-            if {$y > $y1} { set gy1 $y }
-        }
-        foreach name $layers {
-            set layer [$tech findLayer $name]
-            odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
-        }
-        puts [format "guides for %s: %.1f x %.1f um" [$net getName] \
-            [ord::dbu_to_microns [expr {$gx1 - $gx0}]] [ord::dbu_to_microns [expr {$gy1 - $gy0}]]]
-        incr guided
     }
-    puts "new nets guided: $guided"
-    return $guided
+    puts "new nets guided: $copied from the nets they were cut from, $boxed by their pins"
+    return [expr {$copied + $boxed}]
 }
 
 # nets with two or more pins and no wires, after routing
