@@ -563,4 +563,55 @@ The SRAMs' address and mask pins carry a 0.04 ns transition limit that no cell m
 Kit-update ECO build
 --------------------
 
-The figures of the kit-update ECO build are given with the ECO's sign-off run.
+The ECO build is the signed database moved onto the kit update, which bans the delay cells ``dlygate4sd1/2/3`` and ``dlymetal6s2s/4s/6s``, every drive-0 cell, ``buf_16`` and ``inv_16``, and raises the capacitance per unit length of met1 to met4 by 12%. ``make eco`` repairs the signed database on the update's Liberty and extraction and reroutes only the nets it changes. Its outline, pins, pin order, macros, grid, met5 and logic are those of the signed database, so every section above holds for it except the figures below. ``make handoff-eco`` writes its views under the names of the table in `Views`_, into ``build/flow/chador_dif_eco/handoff``, with SPEF extracted by the update's rules and timing models from the update's Liberty. The SRAM arcs of its models are estimates as before.
+
+The figures come from run 18 (runs/18-eco-signoff.rst), the ECO script of commit ``1291388`` on run 15's database, and its whole sign-off run on the update's Liberty and extraction. That run passed every group except the record group, which lacked its first row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 18)
+     - ``clk_core``
+     - ``hclk``
+   * - mean arrival, ss / tt / ff
+     - 4.973 / 2.813 / 1.875 ns
+     - 1.007 / 0.575 / 0.391 ns
+   * - port registers from the mean, ss
+     - 0.379 ns (limit 0.5 ns)
+     - 0.226 ns (limit 0.75 ns)
+
+The tree is unchanged, but the update's capacitance delays it by 0.18 ns at ss, so a top built on the ECO build must balance its clocks to these arrivals and read the ECO's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (run 18)
+     - Mode
+     - Corner
+     - Slack or figure
+   * - setup
+     - ``func``
+     - ss / tt / ff
+     - +0.074 / +3.213 / +4.020 ns
+   * - hold
+     - ``func``
+     - ss / tt / ff
+     - +0.185 / +0.099 / +0.054 ns
+   * - setup
+     - ``shift``
+     - ss
+     - +19.992 ns
+   * - worst SRAM read-data load
+     - ``func``
+     - ss
+     - 24.89 fF (limit 27.56 fF)
+   * - static IR drop, VSS and VDD (estimate)
+     - ``func``
+     - tt
+     - 0.82% (14.8 mV) and 0.81% (14.5 mV)
+   * - power on the workload (estimate)
+     - ``func``
+     - tt
+     - 121.4 mW
+
+The ECO changed 0.035% of the placed standard cells: six buffers on long nets, one buffer beside history bank 1 ``dout1[2]``, five hold buffers (``clkdlybuf4s50_1``, which the update allows), one buffer removed, and fifteen cells resized. Hold around the macros closes without the banned delay cells. The 39.2 mV left to the chip's grid on VSS follows from the drop above.

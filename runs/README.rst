@@ -247,6 +247,16 @@ tree. The records give the cause and the fix.
      - 0 router
      -
      - 0.03% of cells changed; 11 hold-buffer nets left unrouted, one SRAM read pin over capacitance
+   * - 18-eco-signoff
+     - ``1291388`` on run 15's database
+     - kit-update ECO to GDS, whole ECO sign-off, hand-off views
+     - +0.074 (update's extraction)
+     - 0
+     - +0.054
+     - 0
+     - 0 router, 0 deck
+     - 826,977
+     - 0.035% of cells changed; 30 groups pass, only the record group's first row missing
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants
