@@ -179,7 +179,7 @@ signoff-frozen: | $(SIGNOFF_STATUS)
 
 # The ECO database's own sign-off, then every project check on it. The checks of RTL and netlist read the
 # same files as the frozen build's; those of a database read the ECO's.
-ECO_CHECKS := CHECKS_OUT=build/checks-eco CHECK_PLACED_DB=$(ECO_OUT)/6_final.odb CHECK_CTS_DB=$(ECO_OUT)/6_final.odb \
+ECO_CHECKS = CHECKS_OUT=build/checks-eco CHECK_PLACED_DB=$(ECO_OUT)/6_final.odb CHECK_CTS_DB=$(ECO_OUT)/6_final.odb \
     CHECK_ROUTED_DB=$(ECO_OUT)/6_final.odb CHECK_SCAN_DB=$(ECO_OUT)/6_final.odb
 
 signoff-eco: | $(SIGNOFF_STATUS)

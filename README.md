@@ -16,22 +16,13 @@ Final layout of run 15, commit `54c2b83`: SRAMs in grey, logic in blue, clock ce
 
 ## Status
 
-The frozen build is signed off. One `make signoff` from a clean checkout of commit `54c2b83` (run 15,
-runs/15-clean-checkout-pass.rst) built the flow from synthesis to GDS and gave **SIGNOFF PASS** with 28 checks
-passed, among them function, coverage, mutants, gate-level simulation, equivalence, the RTL match, structure,
-crossings, placement, the grid, routing, antenna, electrical, slack, clocks, IR drop, DRC and LVS, and every
-project check passed and failed on its bad input. `lock` was not applicable in that clone, which stood outside
-the project's folder; in the working checkout it passes. `signoff/pending` is empty.
+RELEASE_STATUS
 
-The closure changes since run 12 are in the tree stage (a clock buffer among each group of a spread leaf net's
-registers), the global-route stage (a buffer beside every SRAM input whose driver is over 250 um away, and
-electrical repair to 30% under the limits), runs 14 and 15.
-
-The kit-update ECO is not signed off. On run 15's signed database (run 17) it changed 0.03% of the standard
-cells and met setup (+0.074 ns) and hold with the update's extraction, but a partial ECO sign-off run found the
-nets of its 11 new hold buffers unrouted and one SRAM read-data pin at 29.22 fF against 27.56 fF. `make handoff`
-wrote and checked the hand-off views of the signed database (run 17); those of the ECO database were not written,
-and release 1.0 is not named.
+The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout,
+and it must reproduce the signed database. The ECO build is that database moved onto the kit update (no delay
+cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0 cells, no `buf_16` or `inv_16`, and 12% more capacitance per
+unit length on met1 to met4) by the scripted round of `make eco`, which repairs on the update's Liberty and
+extraction and reroutes only the nets it changes. Both are handed off with their own views.
 
 ## RTL freeze
 
