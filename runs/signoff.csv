@@ -17,3 +17,22 @@ chador_dif,setup_slack_ns,0.249905
 chador_dif,synth_cells,94807
 chador_dif,timed_endpoints,28100
 chador_dif,wire_length_um,3.849e+06
+chador_dif_eco,bench_agc_latency_cycles,6
+chador_dif_eco,bench_latency_spread_cycles,0
+chador_dif_eco,bench_products_per_sample,48
+chador_dif_eco,cell_area_um2,826977
+chador_dif_eco,changed_cells_pct,0.0349143
+chador_dif_eco,core_area_um2,4.94538e+06
+chador_dif_eco,die_area_um2,5.04654e+06
+chador_dif_eco,die_aspect,2
+chador_dif_eco,excepted_endpoints,7193
+chador_dif_eco,exceptions,12
+chador_dif_eco,hold_slack_ns,0.053864
+chador_dif_eco,max_delays_ns,12.5
+chador_dif_eco,multicycles,3
+chador_dif_eco,period_ns,12.5
+chador_dif_eco,power_mw,121.449
+chador_dif_eco,setup_slack_ns,0.074152
+chador_dif_eco,synth_cells,94807
+chador_dif_eco,timed_endpoints,28100
+chador_dif_eco,wire_length_um,3.84913e+06
