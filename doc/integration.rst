@@ -3,7 +3,7 @@ Chador-DIF integration
 
 ``chador_dif`` is a hard block of 3,176.96 by 1,588.48 um in sky130hd. It holds one flat level of standard cells and seven SRAM macros, runs on two asynchronous clocks, ``clk_core`` at 80 MHz and ``hclk`` at 40 MHz, and is fed on met5 at its west and east edges. Its function, registers and memory map are defined in :doc:`plan` and :doc:`interface`.
 
-The measured figures below come from run 15 (commit ``54c2b83``, runs/15-clean-checkout-pass.rst), a whole flow and sign-off run in a clean checkout, and from the project's checks on its final database. Run 15 ended SIGNOFF PASS, and its database is the signed one. Its results are summed up under `Status at sign-off`_.
+The measured figures below come from run 15 (commit ``54c2b83``, runs/15-clean-checkout-pass.rst), a whole flow and sign-off run in a clean checkout, and from the project's checks on its final database. Run 15 ended SIGNOFF PASS, and its database is the signed one. Run 19 (release 1.0, runs/19-release.rst) rebuilt the same database byte for byte and signed it off again, together with the ECO build. Its results are summed up under `Status at sign-off`_.
 
 Views
 -----
@@ -565,7 +565,7 @@ Kit-update ECO build
 
 The ECO build is the signed database moved onto the kit update, which bans the delay cells ``dlygate4sd1/2/3`` and ``dlymetal6s2s/4s/6s``, every drive-0 cell, ``buf_16`` and ``inv_16``, and raises the capacitance per unit length of met1 to met4 by 12%. ``make eco`` repairs the signed database on the update's Liberty and extraction and reroutes only the nets it changes. Its outline, pins, pin order, macros, grid, met5 and logic are those of the signed database, so every section above holds for it except the figures below. ``make handoff-eco`` writes its views under the names of the table in `Views`_, into ``build/flow/chador_dif_eco/handoff``, with SPEF extracted by the update's rules and timing models from the update's Liberty. The SRAM arcs of its models are estimates as before.
 
-The figures come from run 18 (runs/18-eco-signoff.rst), the ECO script of commit ``1291388`` on run 15's database, and its whole sign-off run on the update's Liberty and extraction. That run passed every group except the record group, which lacked its first row.
+The figures come from run 18 (runs/18-eco-signoff.rst), the ECO script of commit ``1291388`` on run 15's database, and its whole sign-off run on the update's Liberty and extraction. That run passed every group except the record group, which lacked its first row. Run 19 rebuilt the same ECO database byte for byte from the rebuilt frozen database and signed it off with ``--release``, 31 groups passed.
 
 .. list-table::
    :header-rows: 1

@@ -257,6 +257,16 @@ tree. The records give the cause and the fix.
      - 0 router, 0 deck
      - 826,977
      - 0.035% of cells changed; 30 groups pass, only the record group's first row missing
+   * - 19-release
+     - ``e2e42b4`` (flow at ``19c6414``)
+     - clean clone, GDS, both sign-off runs with ``--release``, checks on both databases
+     - +0.250 frozen, +0.074 ECO
+     - 0
+     - +0.034, +0.054
+     - 0
+     - 0 router, 0 deck
+     - 826,764 and 826,977
+     - release 1.0: SIGNOFF PASS on both configurations; frozen database identical to run 15's
    * - 02-function
      - ``a523fb5``
      - bench, coverage, mutants

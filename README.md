@@ -12,11 +12,19 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ![routed layout](runs/layout.png)
 
-Final layout of run 15, commit `54c2b83`: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
+Final layout of the frozen build, run 15 at commit `54c2b83`, which run 19 rebuilt byte for byte: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
 
 ## Status
 
-RELEASE_STATUS
+This is release 1.0. Both builds are signed off. Run 19 (runs/19-release.rst) cloned the repository into a
+fresh folder with an empty build folder and built the flow to GDS at commit `19c6414`; the clone was then
+fast-forwarded to `e2e42b4`, which changes no flow, RTL or constraint file, and `make signoff
+SIGNOFF_ARGS=--release` ran there. It gave **SIGNOFF PASS** on the frozen configuration
+(`signoff/chador_dif.toml`, 30 passed) and on the ECO configuration (`signoff/chador_dif_eco.toml`, 31 passed),
+and every project check passed on each build and failed on its bad input. The frozen database is byte for byte
+the signed database of run 15, and the ECO database that of run 18. `make handoff` and `make handoff-eco` wrote
+the views of those two databases, and all 23 checks of each passed. The release commit differs from `e2e42b4`
+only in run records and documents. `signoff/pending` is empty.
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout,
 and it must reproduce the signed database. The ECO build is that database moved onto the kit update (no delay
@@ -40,64 +48,66 @@ host reads of SRAM port 0 take a second cycle behind a port-0 clock gate, which 
 
 ## Targets and measured results
 
-| Target | Limit | Measured | Run, commit |
+Every figure below comes from run 19 (commit `e2e42b4`): its two sign-off runs and the project's checks on each
+database. The frozen build is the flow's database on the kit as installed; the ECO build is that database
+after `make eco`, timed with the update's Liberty and extraction.
+
+| Target | Limit | Frozen build | ECO build |
 |---|---|---|---|
-| `products_per_sample` (workload) | at least 48 | 48 | run 15, `54c2b83` |
-| `latency_spread_cycles` | 0 | 0 | run 15, `54c2b83` |
-| `agc_latency_cycles` | at most 8 | 6 | run 15, `54c2b83` |
-| bench runs | 12 pass, under 40 s | 12 pass (16 items) | run 15, `54c2b83` |
-| line and branch coverage | 90% | 99.84%, 99.86% | run 15, `54c2b83` |
-| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | run 15, `54c2b83` |
-| planned cells | about 38,000 (ceiling 76,000 synthesized) | 94,807 after synthesis | run 15, `54c2b83` |
-| die area | 5.03 to 5.06 mm2 | 5.047 mm2 | run 15, `54c2b83` |
-| die aspect | 1.995 to 2.005 | 2.000 | run 15, `54c2b83` |
-| utilization at the floorplan | 46% | 46.1% | `make check-floorplan_targets-ci`, `f3afe50` |
-| scan chains | 8, lengths within 10% | 8 chains, 418-bit pattern intact | `make checks`, run 15, `54c2b83` |
-| cells that the kit update bans | 0 | 0 | `make checks`, run 15, `54c2b83` |
-| global routing overflow | 0 | 0 | run 15, `54c2b83` |
-| router violations | 0 | 0 | run 15, `54c2b83` |
-| antenna | 0 | 0 nets | run 15, `54c2b83` |
-| setup, `func`, ss (SRAM paths are estimates) | at least 0 | +0.250 ns | run 15, `54c2b83` |
-| hold, all modes and corners | at least 0 | +0.034 ns (ff) | run 15, `54c2b83` |
-| slew at ss | 0.75 ns | 0 pins over, worst 0.486 ns | run 15, `54c2b83` |
-| clock-pin slew at typical | 150 ps | 0 pins over, worst 93.3 ps | run 15, `54c2b83` |
-| `clk_core` port registers against the mean arrival (sign-off) | 0.5 ns | 0.360 ns | run 15, `54c2b83` |
-| `clk_core` port registers against the mean arrival (project) | 0.375 ns | +0.284 ns | `make checks`, run 15, `54c2b83` |
-| static IR drop per rail (estimate, SRAMs at 5 mW) | 3% | 0.81% (14.5 mV) on VSS | run 15, `54c2b83` |
-| LVS | clean | clean | run 15, `54c2b83` |
-| DRC (kit's KLayout deck, density not checked) | clean | clean | run 15, `54c2b83` |
-| power on the workload (estimate, SRAMs at 5 mW) | none set | 119.6 mW (macros 48.3, clock 18.4) | run 15, `54c2b83` |
-| hold-buffer share of cell area | under 8% | 0.05% | `make checks`, run 15, `54c2b83` |
-| setup at ss with the update's extraction rules (frozen build) | at least 0 after the ECO | −0.019 ns (`clk_core`), +0.396 ns (`hclk`) | `make rcx-timing`, run 15, `54c2b83` |
-| unknown control outputs after reset (R2) | 0 | 0 | `make checks`, run 15, `54c2b83` |
-| port-0 host reads captured two edges after the read edge | every read | every read, seven bad patches each fail | `make check-port0_read`, run 15, `54c2b83` |
-| ECO: changed standard cells (signed database) | under 5% | 0.03% | `make eco`, run 17, `c258657` |
-| ECO: setup at ss with the update's extraction (signed database) | at least 0 | +0.074 ns | `make eco`, run 17, `c258657` |
-| ECO: whole sign-off | SIGNOFF PASS | not run; partial run fails routing (11 open nets), parasitics, electrical | run 17, `c258657` |
+| `products_per_sample` (workload) | at least 48 | 48 | 48 |
+| `latency_spread_cycles` | 0 | 0 | 0 |
+| `agc_latency_cycles` | at most 8 | 6 | 6 |
+| bench runs | 12 pass, under 40 s | 12 pass (16 items) | 12 pass (16 items) |
+| line and branch coverage | 90% | 99.84%, 99.86% | 99.84%, 99.86% |
+| mutants caught | 85% of 30, 70% of 20 | 96.7%, 90% | 96.7%, 90% |
+| planned cells | about 38,000 (ceiling 76,000 synthesized) | 94,807 after synthesis | same netlist |
+| die area | 5.03 to 5.06 mm2 | 5.047 mm2 | 5.047 mm2 |
+| die aspect | 1.995 to 2.005 | 2.000 | 2.000 |
+| utilization at the floorplan | 46% | 46.1% (`make check-floorplan_targets-ci`, `f3afe50`) | unchanged |
+| scan chains | 8, lengths within 10% | 8 chains, 418-bit pattern intact | 8 chains, 418-bit pattern intact |
+| cells that the kit update bans | 0 | 0 | 0 |
+| changed standard cells | under 5% | | 0.035% (12 added, 1 removed, 15 resized, 10 moved) |
+| global routing overflow | 0 | 0 | no global routing |
+| router violations | 0 | 0 | 0 |
+| antenna | 0 | 0 nets | 0 nets |
+| setup, `func`, ss (SRAM paths are estimates) | at least 0 | +0.250 ns | +0.074 ns |
+| hold and removal, all modes and corners | at least 0 | +0.034 ns (removal, ff) | +0.054 ns (ff) |
+| slew at ss | 0.75 ns | 0 pins over, worst 0.486 ns | 0 pins over, worst 0.526 ns |
+| SRAM output load at ss | 27.56 fF | 26.39 fF | 24.89 fF |
+| clock-pin slew at typical | 150 ps | 93.3 ps | 98.5 ps |
+| `clk_core` port registers against the mean arrival (sign-off) | 0.5 ns | 0.360 ns | 0.379 ns |
+| `clk_core` port registers against the mean arrival (project) | 0.375 ns | +0.284 ns | +0.284 ns (kit's Liberty, tree unchanged) |
+| static IR drop per rail (estimate, SRAMs at 5 mW) | 3% | 0.81% (14.5 mV) on VSS | 0.82% (14.8 mV) on VSS |
+| LVS | clean | clean | clean |
+| DRC (kit's KLayout deck, density not checked) | clean | clean | clean |
+| power on the workload (estimate, SRAMs at 5 mW) | none set | 119.6 mW | 121.4 mW |
+| hold-buffer share of cell area | under 8% | 0.05% | 0.05% |
+| setup at ss with the update's extraction rules | at least 0 after the ECO | −0.019 ns (`make rcx-timing`) | +0.074 ns (sign-off) |
+| unknown control outputs after reset (R2) | 0 | 0 | same RTL |
+| port-0 host reads captured two edges after the read edge | every read | every read, seven bad patches each fail | same RTL |
 
 Slack on paths that start or end at an SRAM rests on the SRAMs' typical-only Liberty, derated 10%, so those
 figures are estimates, as are power and IR drop, which count each SRAM at its stated 5 mW.
 
 ## Open items
 
-Sign-off reports nothing open for the frozen build, and `signoff/pending` is empty. Open besides:
+Sign-off reports nothing open for either build, and `signoff/pending` is empty. Known weaknesses:
 
-- Kit-update ECO: the script leaves the nets of buffers that repair adds unrouted (11 hold buffers in run 17),
-  and one SRAM read-data net passes the macro's 27.56 fF limit with the update's capacitance; it needs a buffer
-  beside the pin. No whole ECO sign-off run exists, and `make signoff` does not yet rebuild the ECO. The frozen
-  build misses setup by 19 ps at ss with the update's capacitance (`make rcx-timing`); the ECO repairs it.
-- Hand-off views of the ECO database were not written, and release 1.0 is not named.
-- doc/integration.rst still gives run 12's figures (pins, clock arrivals, IR, power) and calls the block unsigned;
-  it has not been redone from run 15.
 - The clock tree is the tool's H-tree from a root buffer at each clock pin, with gates placed at their
   registers, leaf nets regrouped by position and one deliberate skew. A trunk planned along the band and
   non-default rules on the clock nets were not built, because the tree's repair stopped on ODB-0445 with a rule
   applied in earlier runs.
 - The block is 2.5 times its planned 38,000 cells (runs/01-synthesis.rst).
-- The specification gives no driver, load or shift-mode budget for the ports. The sign-off configuration sets
+- The specification gives no driver, load or shift-mode budget for the ports. The sign-off configurations set
   `buf_4`, 10 fF and the ADC side's 5 ns budget for them, as the SDC has.
-- The SDC limits the SRAM output pins to 22 fF, but the worst pin at sign-off is 26.39 fF (history bank 1
-  `dout1[2]`, within the 27.56 fF Liberty limit), so the SDC limit is not taking effect in repair.
+- The SDC limits the SRAM output pins to 22 fF, but the worst pin of the frozen build is 26.39 fF (history bank 1
+  `dout1[2]`, within the 27.56 fF Liberty limit), so the SDC limit is not taking effect in repair. The ECO buffers
+  every SRAM output over 25 fF instead.
+- The ECO runs no global routing. New nets take the guides of the nets they were cut from, and the detailed
+  router routes within them. OpenROAD's antenna repair works from global routes, which the round does not
+  have, so the antenna rounds of `eco/eco.tcl` have never run and may not work; no antenna violation has
+  followed the ECO's routing.
+- The ECO's hold buffers are `clkdlybuf4s50_1`, which the update does not ban.
 - The abstract LEF gives each supply two pins with the same shapes (`VDD` and `VDD_feed`, `VSS` and `VSS_feed`),
   because the database holds the feed terminals beside the supply nets' own.
 - The port-0 read check probes inside the design, which the sign-off bench does not allow, so it runs as the
@@ -138,15 +148,16 @@ It checks the tools, then runs `make ci`, which took 24 minutes on a shared mach
 | `make route_repair` | the repair stage on the routed database: extraction, clock-net sizing and splitting, buffers at SRAM inputs over the antenna ratio, electrical, setup and hold repair, routing again with antenna rounds and fill |
 | `make kit-update`, `make kit-update-bad` | the kit update's Liberty without the banned cells and its extraction rules with met1 to met4 capacitance +12%, in `build/kit_update`, each checked, and the checks on bad inputs |
 | `make eco` | the kit-update ECO on the final database (`ECO_START`), into `build/flow/chador_dif_eco`, with its changed-cell count (`make eco-check`); sign-off configuration `signoff/chador_dif_eco.toml` |
-| `make signoff` | the flow to GDS from a clean checkout, the whole sign-off run, then the project's checks |
+| `make handoff-eco` | the hand-off views of the ECO database, with the update's Liberty and extraction |
+| `make signoff` | the flow to GDS, the frozen build's sign-off and checks, and beside them the ECO, its sign-off and the checks on its database; fails if any of them fails |
 | `make handoff` | GDS, abstract LEF, netlists, SPEF at max and min RC, sign-off SDCs, Liberty per corner |
 | `make checks`, `make checks-bad` | the project's own checks, and each one on its bad input |
 | `make signoff-function` | the sign-off tool's function group with coverage |
 | `make picture` | `runs/layout.png` from the final DEF |
 
-Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder. One `make
-signoff` from a clean checkout of `54c2b83` (run 15) took 92 minutes to GDS on 15 cores, about 40 minutes of
-sign-off and 20 of project checks, 2 h 32 min in all, with a shared machine for part of it.
+Each stage reruns when the content of its inputs changes. `build/` may be a link to a cache folder. In run 19
+the flow took 87 minutes to GDS on 15 cores, and `make signoff` then took 65 minutes for both sign-off runs, the
+ECO and the checks on both databases.
 
 ## Checks
 
