@@ -167,7 +167,11 @@ register that drives an SRAM input (`check-macro_inputs`), the count of cells th
 (`check-banned_cells`), the floorplan targets (`check-floorplan_targets`), hold-buffer share (`check-hold_share`),
 clock skew, insertion delay and port-register arrival (`check-clock_report`), the update's extraction rules and the
 slow-corner timing with them (`check-rcx_rules`, `rcx-timing`), a shift through every scan chain
-(`check-scan_shift`), the proof behind the shift mode's hold cut to functional D pins (`check-shift_d_pins`), and the order of port-0 host reads behind their multicycle (`check-port0_read`). Flat timing across a hierarchy does not apply, because the block has one level.
+(`check-scan_shift`), the proof behind the shift mode's hold cut to functional D pins (`check-shift_d_pins`), and the order of port-0 host reads behind their multicycle (`check-port0_read`). `make signoff` runs them on the
+frozen database and again on the ECO database, together with the ECO's comparison with its start (`eco-check`:
+outline, pins, macros, taps and grid unchanged, no banned cell, under 5% of cells changed) and the kit update's
+Liberty and extraction checks (`kit-update-bad`). Flat timing across a hierarchy does not apply, because the
+block has one level.
 
 ## Repository
 
@@ -178,6 +182,7 @@ slow-corner timing with them (`check-rcx_rules`, `rcx-timing`), a shift through 
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | generated cases (`python3 model/gen_cases.py`) |
 | `flow/` | the flow's Tcl library (`lib/`) and the block's setup, floorplan, grid and constraint files |
-| `signoff/` | the locked limits, the sign-off configuration and the list of open items |
+| `eco/` | the kit-update ECO round, its extraction and its comparison with the start |
+| `signoff/` | the locked limits, the sign-off configurations of the frozen and the ECO build, and the list of open items |
 | `scripts/`, `mk/` | the project's own checks |
 | `runs/` | run records, the run table and the layout picture |
