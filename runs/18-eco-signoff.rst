@@ -68,7 +68,7 @@ second time with every cell free, as in runs 16 and 17.
 Sign-off
 --------
 
-The whole sign-off run, every group included, took 40 minutes at six cores beside the flow of another run.
+The whole sign-off run, every group included, took 44 minutes at six cores beside the flow of another run.
 
 .. code-block:: text
 
