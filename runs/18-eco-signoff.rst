@@ -116,7 +116,8 @@ The whole sign-off run, every group included, took 44 minutes at six cores besid
      - clean
 
 The only failure is the record group, which needs the configuration's first row in ``runs/signoff.csv``; the
-clean-checkout run of ``make signoff`` writes it with ``--record``. The ``frozen`` group found ports, logic, pins,
+release run compares with that row and refuses ``--record``, so a second whole run of the same database with
+``--record`` (14 cores, 41 minutes) wrote it and gave SIGNOFF PASS, 30 passed, record not applicable. The ``frozen`` group found ports, logic, pins,
 pin order, outline and met5 unchanged. The mean ``clk_core`` arrival at ss rises from 4.794 ns in the frozen build
 to 4.973 ns with the update's capacitance, though the tree is not touched, so the top must take the ECO's views
 for the ECO build.
