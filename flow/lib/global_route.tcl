@@ -47,16 +47,32 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # SRAM input buffers that setup repair took out go back
 buffer_sram_inputs $sram_input_reach $sram_input_buffer $sram_input_buffer_distance
 detailed_placement
+file delete $out/logs/congestion.rpt $out/logs/congestion_incremental.rpt
 global_route -start_incremental
-global_route -end_incremental -congestion_report_file $out/logs/congestion_incremental.rpt
-set congested [expr {[file exists $out/logs/congestion_incremental.rpt] && [file size $out/logs/congestion_incremental.rpt] > 0}]
+global_route -end_incremental -allow_congestion -congestion_report_file $out/logs/congestion_incremental.rpt
+set congested 0
+foreach report {congestion.rpt congestion_incremental.rpt} {
+    if {[file exists $out/logs/$report] && [file size $out/logs/$report] > 0} {
+        set congested 1
+    }
+}
 
-# antennas
-# Diodes are routed incrementally, which stops on congestion (GRT-0232). With overflow left, the repair
-# is done on the detailed wires instead. The diodes load their nets, so electrical repair runs once more.
+# overflow left by the incremental route
+# The incremental route cannot move the nets that repair left alone, and left one track of overflow at
+# two gcells where repair buffers landed among the sine table's logic (run 21), which the first route had
+# cleared. Every net is then routed again, and the stage stops with GRT-0116 if overflow remains. After
+# that route the antenna repair stopped with EST-0104 (inconsistent parasitics state) in run 22, so the
+# routed wires get it in the detailed-route stage's rounds instead.
 if {$congested} {
-    puts "global routing left overflow; antenna repair moves to detailed routing"
+    puts "the incremental route left overflow; routing every net again"
+    global_route -congestion_iterations 30 -congestion_report_file $out/logs/congestion_full.rpt -verbose
+    estimate_parasitics -global_routing
+    puts "after the second global route"
+    report_worst_slack -max -digits 3
+    report_worst_slack -min -digits 3
 } else {
+    # antennas
+    # Diodes are routed incrementally. The diodes load their nets, so electrical repair runs once more.
     repair_antennas -iterations 5 -ratio_margin $antenna_margin
     estimate_parasitics -global_routing
     repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
