@@ -190,6 +190,9 @@ check-scan_shift-bad: | $(CHECKS_OUT)
 	python3 scripts/make_bad_netlist.py cut_chain $(CHECKS_OUT)/scan_shift_bad/scan.v $(CHECKS_OUT)/scan_shift_bad/cut.v
 	$(EXPECT_FAIL) "pattern not intact" $(CHECK_RUN) SCAN_SHIFT 900 $(CHECKS_OUT)/scan_shift_bad.log \
 	    scripts/check_scan_shift.sh $(CHECKS_OUT)/scan_shift_bad $(CHECKS_OUT)/scan_shift_bad/cut.v
+	python3 scripts/make_bad_netlist.py closed_gate $(CHECKS_OUT)/scan_shift_bad/scan.v $(CHECKS_OUT)/scan_shift_bad/closed.v
+	$(EXPECT_FAIL) "pattern not intact" $(CHECK_RUN) SCAN_SHIFT 900 $(CHECKS_OUT)/scan_shift_bad_gate.log \
+	    scripts/check_scan_shift.sh $(CHECKS_OUT)/scan_shift_bad_gate $(CHECKS_OUT)/scan_shift_bad/closed.v
 
 # functional D pins in shift
 # The shift SDC cuts hold to every functional D pin. This proves that each such pin is on a scan flop whose

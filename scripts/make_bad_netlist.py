@@ -89,7 +89,24 @@ def cut_chain(source, target):
     return done
 
 
-FAULTS = {"async_flop": async_flop, "banned_cell": banned_cell, "delay_cell": delay_cell, "cut_chain": cut_chain}
+# A clock gate that synthesis inferred (the RTL's gates sit in clock_gate wrappers, named u_cell) loses
+# its scan enable, as if the scan stage had not wired it: its registers then stop in shift.
+def closed_gate(source, target):
+    done = None
+    with open(target, "w") as out:
+        for master, name, lines in read_blocks(source):
+            if not done and master and master.startswith("sky130_fd_sc_hd__sdlclkp") and "u_cell" not in name:
+                net = pin_net(lines, "SCE")
+                if net:
+                    for index, line in enumerate(lines):
+                        lines[index] = line.replace(".SCE(%s" % net, ".SCE(1'b0", 1)
+                    done = name
+            out.writelines(lines)
+    return done
+
+
+FAULTS = {"async_flop": async_flop, "banned_cell": banned_cell, "delay_cell": delay_cell, "cut_chain": cut_chain,
+          "closed_gate": closed_gate}
 
 if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:
     sys.exit("usage: make_bad_netlist.py {%s} SOURCE TARGET" % ",".join(FAULTS))

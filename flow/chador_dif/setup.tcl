@@ -32,6 +32,12 @@ set synth_dont_use {sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1}
 # uncertainty. At the full period it built adders as maj3 ripple chains of 0.7 ns a bit, which missed
 # the placed timing by 3 ns.
 set synth_clock_ps 6000
+# clock gates for enabled registers
+# On the workload, registers with an enable that clocked every cycle while their outputs changed on
+# fewer than 2% of the edges drew about 3.7 mW at tt (run 20). Synthesis gives each enable of at least
+# this many flops on a root clock a gate of the kind the RTL uses.
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_gate_min_flops 8
 set fast_modules {notch_datapath* notch_state* output_stage* iq_corrector* agc_fast* power_log*}
 set synth_driver sky130_fd_sc_hd__buf_4
 set synth_load_ff 10

@@ -213,6 +213,7 @@ proc stitch_scan_chains {count host_clock core_clock lockup_cell} {
 
     # wiring
     set enable [buffered_input_net scan_en]
+    open_gates_in_shift $enable
     set lockups 0
     for {set k 0} {$k < $count} {incr k} {
         set chain [lindex $chains $k]
@@ -246,6 +247,27 @@ proc stitch_scan_chains {count host_clock core_clock lockup_cell} {
             [[lindex $chain 0] getName] [$last getName]]
     }
     puts "scan: [llength $order] flops in $count chains, $lockups lockup latches"
+}
+
+# Synthesis ties the scan enable of the clock gates that it infers to 0 (a tie cell's LO). In shift every
+# gate must pass the clock, as the RTL's gates do through their scan_en input (by then behind placement's
+# buffers), so the tied pins go to the scan enable. A gate with no net on the pin stops the stage.
+proc open_gates_in_shift {enable} {
+    set opened 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+        set iterm [$inst findITerm SCE]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            error "clock gate [$inst getName]: no net on its scan enable"
+        }
+        set driver [driver_inst $net]
+        if {$driver ne "" && [string match sky130_fd_sc_hd__conb_* [[$driver getMaster] getName]]} {
+            connect_net_to_pin $enable $inst SCE
+            incr opened
+        }
+    }
+    puts "scan: $opened inferred clock gates opened in shift"
 }
 
 # The latch is open while the host clock is low, so the last host flop's data waits half a cycle

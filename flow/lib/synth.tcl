@@ -34,6 +34,18 @@ synth -top $top -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_s
 opt -purge
 yosys rename -wire t:*DFF*
 
+# clock gates
+# Each enable of at least clock_gate_min_flops flops on a unit's core clock input (clk) becomes a gate
+# and plain flops. Flops whose synchronous reset overrides their enable keep the enable as a multiplexer,
+# since a gate would hold the reset off; so do flops behind the RTL's gates, which would stack two gates,
+# and the host slave's flops on hclk, whose tree has no room for a gate's delay under its 0.985 ns
+# arrival. The gate's scan enable is tied low here and wired to scan_en by the scan stage.
+select -set root_enabled w:clk {%co1:+[C]} t:\$_*DFF*E_* %i
+select -set kept_enable t:\$_*DFF*E_* @root_enabled %d t:\$_SDFFE_* %u
+dffunmap -ce-only @kept_enable
+select -clear
+clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
+
 # mapping
 dfflibmap -liberty $cell_lib {*}$dont_use
 opt
