@@ -285,9 +285,9 @@ Timing is signed off at ss_100C_1v60 for setup and hold and at ff_n40C_1v95 for 
 Clock trees
 ~~~~~~~~~~~
 
-``clk_core`` enters at the middle of the west edge, and its registers fill the band between the macro rows. The port drives a ``clkbuf_16`` beside its pin, and that buffer drives the trunk, one span of met3 and met4 to the middle of the registers (the centroid of their clock pins, 1,288 um from the pin in the built tree). Four branch drivers, all ``clkbuf_16``, stand together at the end of the trunk. The registers are cut at the median of x and each half at the median of y into four quarters, and each driver takes one quarter. It drives an arm to that quarter's two taps, which cut the quarter again at the median across its longer side, about 500 registers each. The tree builder builds each tap on its own: a ``clkbuf_16`` root at the middle of the tap's registers, H-tree levels, and ``clkbuf_8`` leaves over clusters of up to 16 registers within 75 um. Each leaf buffer then moves to the middle of its registers.
+``clk_core`` enters at the middle of the west edge, and its registers fill the band between the macro rows. The port drives a ``clkbuf_16`` beside its pin, and that buffer drives the trunk, one span of met3 and met4 to the middle of the registers (the centroid of their clock pins, 1,288 um from the pin in run 21's placement and 1,439 um in run 22's). Four branch drivers, all ``clkbuf_16``, stand together at the end of the trunk. The registers are cut at the median of x and each half at the median of y into four quarters, and each driver takes one quarter. It drives an arm to that quarter's two taps, which cut the quarter again at the median across its longer side, about 500 registers each. The tree builder builds each tap on its own: a ``clkbuf_16`` root at the middle of the tap's registers, H-tree levels, and ``clkbuf_8`` leaves over clusters of up to 16 registers within 75 um. Each leaf buffer then moves to the middle of its registers.
 
-The 59 clock gates are placed at the middle of the registers they clock. They hang on gate feeders, ``clkbuf_16`` each serving up to 6 gates within 800 um, and the feeders hang in bunches of up to five within 900 um on gate drivers, ``clkbuf_16`` that stand at the end of the trunk beside the branch drivers. A gated register thus passes a gate driver, a feeder, the gate and its leaf, where a free one passes a branch driver, the tap's root, an H-tree level and its leaf. A gate whose registers span more than 600 um (the host read capture registers) gets a subtree from the tree builder and hangs on a gate driver without a feeder. Every other gate drives a ``clkbuf_8`` among each group of at most 16 registers within 150 um, and a gate that leaves those buffers slower than 0.30 ns at ss gets a ``clkbuf_16`` after it. Port 0 of each SRAM has a gate of its own and is fed in the same way, and the SRAMs' port-1 clock pins join the nearest leaf net. After the tree, each leaf net whose registers still span more than 150 um or whose slowest sink passes 0.18 ns at ss is regrouped the same way, and each group of registers below a tap's root or a gate whose mean arrival lies more than 0.25 ns before the arrival that 60% of the registers reach gets ``clkbuf_4`` stages ahead of its root. ``hclk`` has a root buffer at its pin and a tree from the builder over its 95 registers in the north-west zone.
+The 95 clock gates of ``clk_core`` (59 in the RTL and 36 from synthesis, see Clock gating) are placed at the middle of the registers they clock. They hang on gate feeders, ``clkbuf_16`` each serving up to 6 gates within 800 um, and the feeders hang in bunches of up to five within 900 um on gate drivers, ``clkbuf_16`` that stand at the end of the trunk beside the branch drivers. A gated register thus passes a gate driver, a feeder, the gate and its leaf, where a free one passes a branch driver, the tap's root, an H-tree level and its leaf. A gate whose registers span more than 600 um (the host read capture registers) gets a subtree from the tree builder and hangs on a gate driver without a feeder. Every other gate drives a ``clkbuf_8`` among each group of at most 16 registers within 150 um, and a gate that leaves those buffers slower than 0.30 ns at ss gets a ``clkbuf_16`` after it. Port 0 of each SRAM has a gate of its own and is fed in the same way, and the SRAMs' port-1 clock pins join the nearest leaf net. After the tree, each leaf net whose registers still span more than 150 um or whose slowest sink passes 0.18 ns at ss is regrouped the same way, and each group of registers below a tap's root or a gate whose mean arrival lies more than 0.15 ns before the arrival that 85% of the registers reach gets ``clkbuf_4`` stages ahead of its root. ``hclk`` has a root buffer at its pin and a tree from the builder over its 95 registers in the north-west zone.
 
 The plan is derived from the stage delays of the two clock buffers at ss, with the 5% late derate, from their Liberty tables and the extraction's wire values for met3 (0.157 ohm and 0.215 fF per um). Each stage drives the span and the next stage's input (``scripts/clock_budget.py``, which prints the table).
 
@@ -313,7 +313,7 @@ The plan is derived from the stage delays of the two clock buffers at ss, with t
      - 0.70 ns, 0.38 ns
      - 0.99 ns, 0.62 ns
 
-A stage costs 0.22 ns before any wire and 0.36 ns per millimetre of wire it drives, so over a given distance fewer and longer ``clkbuf_16`` stages are faster, up to the span where the slew leaves the 0.4 ns that the next stage's table was read at. The trunk is therefore one stage of about 1,300 um (0.7 ns with its slew of 0.38 ns), and a repeater is added only beyond 1,400 um. From the end of the trunk the furthest tap lies about 1,100 um away along x and y, and a branch driver's arm to two taps is about 1,400 um of wire, 0.8 ns. Below a tap the builder needs a root, one or two H-tree levels and the leaf, about 0.6, 0.5 and 0.45 ns. A gated register passes the gate driver, the feeder, the gate (0.45 to 0.55 ns for ``sdlclkp_4`` with its leaf buffers) and its leaf, the same five stages as a free register. The insertion budget at ss is thus 0.6 ns for the port buffer and trunk, 0.8 ns for the branch, 1.55 to 2.05 ns for a tap, 3.0 to 3.5 ns in all, and the target for the mean register arrival on extracted wires is 3.5 ns. The gated path has the same budget, with the gate driver and the feeder in place of the branch and the tap's root.
+A stage costs 0.22 ns before any wire and 0.36 ns per millimetre of wire it drives, so over a given distance fewer and longer ``clkbuf_16`` stages are faster, up to the span where the slew leaves the 0.4 ns that the next stage's table was read at. The trunk is therefore one stage of about 1,300 um (0.7 ns with its slew of 0.38 ns). A repeater is added only beyond 1,500 um. On run 22's placement, with the trunk at 1,439 um, a repeater delayed the branch drivers' outputs by 0.21 ns, while without it the trunk's end slew was 0.64 ns at ss, under the 0.75 ns limit. From the end of the trunk the furthest tap lies about 1,100 um away along x and y, and a branch driver's arm to two taps is about 1,400 um of wire, 0.8 ns. Below a tap the builder needs a root, one or two H-tree levels and the leaf, about 0.6, 0.5 and 0.45 ns. A gated register passes the gate driver, the feeder, the gate (0.45 to 0.55 ns for ``sdlclkp_4`` with its leaf buffers) and its leaf, the same five stages as a free register. The insertion budget at ss is thus 0.6 ns for the port buffer and trunk, 0.8 ns for the branch, 1.55 to 2.05 ns for a tap, 3.0 to 3.5 ns in all, and the target for the mean register arrival on extracted wires is 3.5 ns. The gated path has the same budget, with the gate driver and the feeder in place of the branch and the tap's root.
 
 The targets follow from the limits and the period.
 
@@ -369,6 +369,8 @@ Clock gating
 ~~~~~~~~~~~~
 
 The CIC combs, the IQ unit and the slow AGC registers advance once every 8 cycles behind clock gates enabled on that beat. The notch datapath and the FIR lanes work in every cycle, and their state registers are gated by their own write enables.
+
+Beside the gates that the RTL places, synthesis gives each register enable of eight or more flip-flops on a unit's root clock a gate of the same cell (Yosys ``clockgate``, settings in ``flow/chador_dif/setup.tcl``): the configuration registers, the host and bridge data registers and the other registers that hold their value on most edges. On the workload such registers had clocked every cycle while their outputs changed on fewer than 2% of edges, about 3.7 mW at tt in run 20. Flip-flops whose synchronous reset overrides their enable keep the enable as a multiplexer, since a gate would hold the reset off, and so do flip-flops already behind an RTL gate. Synthesis ties these gates' test enable low; the scan stage wires it to ``scan_en``, so that every gate passes the clock in shift, as the RTL's gates do.
 
 Floorplan
 ---------

@@ -19,7 +19,22 @@ CHECK_NAMES := reset_x macro_inputs banned_cells floorplan_targets hold_share cl
     check-floorplan_targets-ci check-floorplan_targets-bad-ci check-hold_share-fabricated rcx-timing
 
 checks: $(addprefix check-,$(CHECK_NAMES))
-checks-bad: $(addsuffix -bad,$(addprefix check-,$(CHECK_NAMES)))
+checks-bad: $(addsuffix -bad,$(addprefix check-,$(CHECK_NAMES))) check-pending-bad
+
+# open rows
+# A miss whose check key (the check's name in lower case) stands in signoff/pending is printed as open and
+# does not fail the target. The probe fails unless listed, and is listed as open once a row names it.
+CHECK_PROBE := sh -c 'echo "PENDING_PROBE FAIL: probe miss"; exit 1'
+
+check-pending-bad: | $(CHECKS_OUT)
+	printf 'pending_probe probe row\n' > $(CHECKS_OUT)/pending_listed
+	CHECK_PENDING=$(CHECKS_OUT)/pending_listed $(CHECK_RUN) PENDING_PROBE 10 $(CHECKS_OUT)/pending_listed.log $(CHECK_PROBE) \
+	    | grep -q "PENDING_PROBE OPEN: listed"
+	printf 'other_check other row\n' > $(CHECKS_OUT)/pending_unlisted
+	! CHECK_PENDING=$(CHECKS_OUT)/pending_unlisted $(CHECK_RUN) PENDING_PROBE 10 $(CHECKS_OUT)/pending_unlisted.log \
+	    $(CHECK_PROBE) > $(CHECKS_OUT)/pending_unlisted.out
+	grep -q "PENDING_PROBE FAIL: probe miss" $(CHECKS_OUT)/pending_unlisted.out
+	@echo "the probe was open when listed and failed when not"
 
 $(CHECKS_OUT):
 	mkdir -p $@

@@ -5,6 +5,8 @@ if [ $# -lt 2 ]; then
 fi
 pattern=$1
 shift
+# a bad input must fail even where its check's miss is listed as open
+export CHECK_NO_PENDING=1
 output=$("$@" 2>&1)
 status=$?
 last=$(printf '%s\n' "$output" | grep -v '^\s*$' | tail -1)

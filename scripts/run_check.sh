@@ -26,6 +26,16 @@ case "$last" in
     fi
     ;;
   "$name FAIL"*)
+    # a miss listed in the pending file under the check's own key stays open, as sign-off treats its rows
+    key=$(echo "$name" | tr 'A-Z' 'a-z')
+    pending=${CHECK_PENDING:-signoff/pending}
+    if [ -z "${CHECK_NO_PENDING:-}" ] && [ -f "$pending" ]; then
+      reason=$(awk -v key="$key" '$1 == key {$1 = ""; sub(/^ +/, ""); print; exit}' "$pending")
+      if [ -n "$reason" ]; then
+        echo "$name OPEN: listed in $pending ($reason)"
+        exit 0
+      fi
+    fi
     exit 1
     ;;
 esac

@@ -1,9 +1,10 @@
 # trunk and branches
 # The port buffer drives the trunk to the middle of clk_core's registers, where one branch driver for
 # each quarter of them drives its arm to two taps (doc/plan.rst). A stage's span stays under
-# clock_trunk_span, beyond which a repeater goes in.
+# clock_trunk_span, beyond which a repeater goes in. A repeater on a 1,439 um trunk cost 0.21 ns at the
+# branch drivers' outputs, and without it the trunk's end slew was 0.64 ns at ss (run 22's trials).
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_trunk_span 1400.0
+set clock_trunk_span 1500.0
 set clock_branch_splits {4 2}
 set clock_cluster_size 16
 set clock_cluster_diameter 75
@@ -19,8 +20,12 @@ set clock_driver_span 900.0
 set clock_driver_feeders 5
 
 # balance
-set clock_balance_share 0.6
-set clock_balance_tolerance 0.25
+# Groups below a gate or a tap that arrive more than the tolerance before the arrival of 85% of the
+# registers are padded. At 60% and 0.25 ns the spread on the tree stage's estimates was 0.96 ns (run 21's
+# tree); at 85% and 0.15 ns, 0.72 ns, with 86 padding buffers against 20 and the mean 0.2 ns later
+# (run 22's trial).
+set clock_balance_share 0.85
+set clock_balance_tolerance 0.15
 
 # useful skew
 # The restart and run bits cross the die from the register block into the output stage's beat logic,

@@ -159,6 +159,7 @@ proc balance_clock_groups {share tolerance buffer skewed} {
         if {[string match sky130_fd_sc_hd__sdlclkp_* $master]} {
             if {"$name/CLK" in $skewed} continue
             set pin $name/CLK
+            if {[lsearch [lmap clock [get_property [get_pins $pin] clocks] {get_name $clock}] $::core_clock] < 0} continue
         } elseif {[regexp {^clkbuf_0_\w+_branch[_0-9]*_net$} $name]} {
             set pin $name/A
         } else {

@@ -17,9 +17,22 @@ detailed_route -output_drc $out/logs/5_2_route_drc.rpt -droute_end_iter $route_i
 # antennas on the routed wires
 # Each round takes out the decap and fill cells, places diodes where the detailed wires still break the
 # ratio, fills again and reroutes. With the decap cells left in, 378 diodes found no site (DPL-0036).
+# The incremental global route inside the repair stopped with GRT-0183 (heap underflow in maze routing)
+# while 293 clock nets carried the double-width rule (run 22), so the rule comes off the nets first. Their
+# drawn wires keep its width and spacing; a net that a round reroutes gets default wires.
 set antenna_rounds 3
 set round 0
 set block [ord::get_db_block]
+if {[check_antennas -report_file $out/logs/antenna.rpt]} {
+    set released 0
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
+            incr released
+        }
+    }
+    puts "clock nets released from the non-default rule ahead of the antenna rounds: $released"
+}
 while {[check_antennas -report_file $out/logs/antenna.rpt] && $round < $antenna_rounds} {
     incr round
     puts "antenna repair round $round"
