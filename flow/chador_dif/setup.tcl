@@ -43,6 +43,9 @@ set synth_driver sky130_fd_sc_hd__buf_4
 set synth_load_ff 10
 
 # floorplan
+# The outline was fixed at RTL freeze from the netlist of that time at 46% utilization. The flow still
+# prints the size that the current netlist would give, which for the gated netlist is 5.4 um narrower.
+set die_size {3176.96 1588.48}
 set core_utilization 0.46
 set die_aspect 2.0
 set core_margin 10.0

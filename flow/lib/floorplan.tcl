@@ -33,6 +33,15 @@ set core_top [expr {$core_bottom + $core_height}]
 puts [format "core sizing: cells %.0f um2, scan growth %.0f um2, macros %.0f um2, at %.0f%% -> core %.2f x %.2f um, die %.2f x %.2f um" \
     [dict get $areas cells] $scan_growth [dict get $areas macros] [expr {100 * $core_utilization}] $core_width $core_height \
     $die_width $die_height]
+
+# fixed outline
+lassign $die_size die_width die_height
+set core_height [expr {floor(($die_height - 2 * $core_bottom) / $row_height) * $row_height}]
+set core_width [expr {floor(($die_width - 2 * $core_left) / $site_width) * $site_width}]
+set core_right [expr {$core_left + $core_width}]
+set core_top [expr {$core_bottom + $core_height}]
+puts [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+    $die_width $die_height [expr {100 * ([dict get $areas cells] + $scan_growth + [dict get $areas macros]) / ($core_width * $core_height)}]]
 initialize_floorplan -site unithd \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_left $core_bottom $core_right $core_top]
