@@ -155,7 +155,7 @@ Each finding below is a concrete case worked through the plan against the requir
    * - U3
      - The tree builder builds each tap on its own, and nothing brings the eight taps to a common arrival afterwards. By the plan's own figures a tap costs 1.55 ns with one H-tree level and 2.05 ns with two, so the free registers alone can spread 0.5 ns between taps, the whole target, before the skew inside a tap, the regrouped leaves (U7) and the gated registers (U4). The arms are even (0.66 to 0.72 ns at ss by the stage model of ``scripts/clock_budget.py`` on release 1.0's placement), so the taps decide the spread. Without dummy loads the builder also has less to balance a tap with.
      - serious
-     - Open. Run 21 pads each group below a tap's root or a gate whose mean arrival lies more than 0.25 ns before the 60% arrival with ``clkbuf_4`` stages (``balance_clock_groups``). Groups that arrive late are not moved, so the spread stays over 0.5 ns.
+     - Open after three attempts, listed in ``signoff/pending``. The flow pads each group below a tap's root or a gate whose mean arrival lies more than 0.15 ns before the 85% arrival with ``clkbuf_4`` stages (``balance_clock_groups``, 0.25 ns and 60% in run 21). Groups that arrive late are not moved: a tap whose builder tree has one H-tree level more, and the host read gates' subtrees (U6). Run 22's trials are in runs/22-clock-gating.rst.
      - ``make check-clock_targets`` fails when the register arrivals at ss on extracted wires, the delayed group left out, spread over 0.5 ns. It failed at 1.218 ns in run 20.
    * - U4
      - The gated registers are not balanced against the free ones. The gates are never detached, so the branch of ``attach_clock_sinks`` that joined each gate where its arrival plus its own delay met the mean never runs. The plan counts stages instead, which the comment in ``clock_attach.tcl`` records as having put gated registers 1.7 ns early. In release 1.0, 2,364 of the 6,427 ``clk_core`` registers sat behind gates. With the plan's cuts and feeder grouping applied to release 1.0's placement, the stage model puts the gate clock pins between about 2.0 ns (north-west driver, 2 feeders) and 2.7 ns (south-west driver, 11 feeders) at ss. The gated registers then land between about 2.9 and 3.6 ns, a spread of 0.7 ns set by how many feeders share a driver. Gated port registers take their offset straight off their budgets: ``bb_i`` and ``bb_q`` behind ``u_output.u_output_gate``, and in release 1.0 four of the 15 ``clk_core`` scan-port registers (``cross_sum[23]`` and ``cross_sum[24]`` of the IQ unit, ``slow_power[19]`` and ``gain_power[19]`` of the output stage).
@@ -170,7 +170,7 @@ Each finding below is a concrete case worked through the plan against the requir
    * - U6
      - The four gates whose registers span more than 600 um (``u_host_gate`` in each lane pair and in the notch seeder, 128 registers over 1,442 to 2,721 um in release 1.0) hang on feeders like every other gate, and a builder subtree with a root, one or two levels and a leaf follows each of them. That is two or three stages more than other gated registers, and the comment in ``cts_trunk.tcl`` records such subtrees putting gated registers 1.1 ns late. These registers fall outside the 0.5 ns spread, which leaves out only the product registers, and each scan-input path into them needs about 1 ns of hold buffers at ss.
      - moderate
-     - Partly fixed. The four spread gates hang on a gate driver without a feeder, one stage earlier than the others, and their subtree still adds a level.
+     - Partly fixed. The four spread gates hang on a gate driver without a feeder, one stage earlier than the others, and their subtree still adds a level. Their registers set the latest arrivals of the gated netlist's tree (up to 3.97 ns on the tree stage's estimates in the release run, against a mean of 3.41 ns).
      - None for the spread. Hold repair at the tree stage and ``make check-hold_share`` cover the hold buffers.
    * - U7
      - The builder's leaves take up to 30 registers within 80 um. Thirty clock pins (50 fF) and their wire, about 0.1 pF in all, give a ``clkbuf_8`` about 0.29 ns of slew at ss and a ``clkbuf_16`` about 0.19 ns (Liberty), both over 0.18 ns. ``cts.tcl`` therefore steps up and then regroups the full leaves only. Their registers gain a ``clkbuf_8`` level of about 0.44 ns at ss, less about 0.07 ns that the lighter buffer above gains, while partly filled leaves keep one level. This happens after the build and is not in the plan's 0.45 ns for the leaf. An SRAM pin on a regrouped net stays one level above its neighbours.
@@ -191,7 +191,7 @@ Each finding below is a concrete case worked through the plan against the requir
      - In shift every gate passes its clock (``scan_en`` on the register gates, ``scan_mode`` on the port-0 gates), and the serpentine chains put gated and free registers next to each other. A scan-input path into a register clocked later than its neighbour fails hold once the skew passes the neighbour's clock-to-output. ``sdfxtp_1`` gives 0.27 ns at ff at a light load (Liberty), the 0.5 ns spread at ss is about 0.23 ns at ff, and the late groups (U6 and the product registers) go far beyond it.
      - minor
      - Stands. The spread bound does not cover these paths, but hold repair does. The flow reads ``common.sdc`` with ``scan_mode`` and ``scan_en`` free, so the scan-input paths are timed and repaired on the same tree, and hold within one clock does not depend on the 20 MHz period. The buffers count towards the hold-buffer share.
-     - Hold repair in the tree stage, ``make check-hold_share`` (under 8% of cell area) and sign-off hold in ``shift`` at ss and ff.
+     - Hold repair in the tree stage, ``make check-hold_share`` (under 8% of cell area) and sign-off hold in ``shift`` at ss and ff. The gates that synthesis infers get ``scan_en`` in the scan stage, and ``make check-scan_shift-bad`` fails on a netlist where one of them keeps its test enable tied low.
    * - U11
      - ``attach_clock_sinks`` hangs each port-1 clock pin on the free leaf whose buffer is nearest and never looks at the registers that capture the read, so the rule that SRAM clock pins are balanced with their capture registers is not carried out. With the plan's cuts on release 1.0's placement, the registers nearest history bank 0's pin lie in the south-west quarter, while 28 of its 32 capture registers (``sample_word``) lie in a south-east tap. The capture registers of coefficient bank 1 fall in four taps of two quarters. The spur table's captures (``seed_valid``, ``seed_pole_shift``, ``seed_omega``) sit behind ``u_seed_gate`` on a feeder. Every nanosecond that a macro clock arrives after its capture registers comes off the half period, and the plan gives no bound.
      - moderate
@@ -270,5 +270,5 @@ Each finding below is a concrete case worked through the plan against the requir
    * - V6
      - The release 1.0 run built the flow at one commit and ran ``make signoff`` at another.
      - moderate
-     - Open. The release 1.1 run must be one ``make signoff`` from a clean checkout, with nothing run before it.
-     - The release 1.1 run record, which is still due.
+     - Open. The release 1.1 run must be one ``make signoff`` from a clean checkout, with nothing run before it. Run 23 was such a run, at commit ``dffbbc2``, but its builds failed sign-off, so it is not a release.
+     - runs/23-release-run.rst.

@@ -317,3 +317,33 @@ tree. The records give the cause and the fix.
      -
      -
      - 12 runs pass, 99.8% lines, 99.9% branches, 29 of 30 and 19 of 20 mutants
+   * - 22-clock-gating
+     - ``fafdc62`` with the new global-route stage
+     - global routing of run 21's tree database
+     - −0.217 (second full route)
+     -
+     - +0.052
+     - 0 after the second route
+     -
+     -
+     - incremental route left overflow, a full route cleared it; antenna repair in the same session stopped with EST-0104
+   * - 22-clock-gating
+     - ``e82f31e`` and trials of ``f98d1dc``
+     - gated netlist through detailed routing
+     - −0.251 (global routes)
+     -
+     - −0.051 (global routes)
+     - 0
+     - 0 router
+     -
+     - 36 inferred gates; first antenna round stopped with GRT-0183 on the clock nets' rule; tree trials give 0.72 to 1.12 ns of spread on estimates
+   * - 23-release-run
+     - ``dffbbc2``
+     - clean clone, GDS, both sign-off runs with ``--record``, ECO
+     - +0.216 frozen, ECO not timed
+     - 0
+     - +0.035
+     - 0
+     - 35 routing, 27 deck (frozen)
+     - 808,389
+     - not a release: met3 spacing beside clock nets, 2 slew pins, 112.39 mW; the ECO left 7 clock nets open

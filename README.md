@@ -24,27 +24,35 @@ configuration (`signoff/chador_dif.toml`, 30 passed) and on the ECO configuratio
 (`signoff/chador_dif_eco.toml`, 31 passed), and every project check passed on each build and failed on its bad
 input. `git checkout v1.0` followed by `make signoff` builds release 1.0; it has not been rebuilt since run 19.
 
-This commit is work toward release 1.1 and is not signed off. Its flow changes the frozen build:
+This commit is work toward release 1.1 and is not signed off. Its flow changes the frozen build, but not its
+function, outline, pins or macros:
 
 - `clk_core` has a tree built to the plan in doc/plan.rst: a trunk from the west pin to the middle of the
   registers, four branch drivers over quarters of the registers, eight taps built by the tree builder, clock
   gates on feeders of their own, and a balancing step. Release 1.0's latency balancing (five `clkbuf_16`,
-  1.5 ns ahead of every register) and the tree builder's dummy loads are gone.
+  1.5 ns ahead of every register) and the tree builder's dummy loads are gone. The trunk and branch nets get
+  double width and spacing in the global-route stage.
+- Synthesis gives each enable of eight or more flip-flops on the core clock a clock gate (36 gates over 761
+  flip-flops), and the scan stage opens those gates in shift.
+- The outline is held at release 1.0's, whatever size the netlist would give.
 - Delay cells are kept out of every stage and counted by `check-banned_cells` as a figure of their own.
-- The SRAM read-data pins are held to 20 fF in repair, which the SDC's pin limit of 22 fF never achieved; on
-  release 1.0's tree database that left 15.85 fF at most once routed and extracted (runs/21).
+- The SRAM read-data pins are held to 20 fF in repair, which the SDC's pin limit of 22 fF never achieved.
 - The `route_repair` stage is gone, and the ECO's antenna rounds are shown to work on a bad input
   (`make eco-antenna-bad`).
+- A project check whose miss stands in `signoff/pending` under its own key prints it as open and does not fail
+  its target, as the sign-off tool treats its own rows (`check-pending-bad`).
 
-Run 20 took the first tree to GDS: `clk_core`'s mean register arrival at ss fell from 4.800 to 3.035 ns, power
-from 119.6 to 114.5 mW, setup and hold passed, but 119 clock pins below the gates were over the slew limit and
-the register arrivals spread over 1.2 ns. Run 21 bunched the gate feeders, buffered slow gates, balanced the
-groups and made the SRAM read-data limit take effect; its tree stage gave a mean of 3.14 ns and a spread of 0.85
-ns on estimates, but the global-route stage stopped with an overflow of one track at two gcells south of
-coefficient bank 1 (GRT-0116), which comes back without the SRAM limit, so the new tree's nets are its cause. At
-this commit the flow therefore stops in the global-route stage. The sign-off failures of run 20 stand in
-`signoff/pending`; the ECO and the release 1.1 run have not been run on the new tree. `.ci/run` passed from a
-clean clone with an empty HOME at commit `f8c2991`, whose flow up to the scan stage is this commit's.
+Run 23 (runs/23-release-run.rst) was the release 1.1 run: one `make signoff SIGNOFF_ARGS=--record` from a
+clean clone of commit `dffbbc2` with an empty build folder. It did not give release 1.1. The frozen build met
+the insertion targets (`clk_core` mean arrival 3.109 ns at ss, `hclk` 0.948 ns), setup (+0.216 ns) and hold
+(+0.035 ns), and passed function, equivalence, crossings, LVS, clocks and IR drop, but sign-off failed on 35
+met3 spacing violations beside clock nets (routing and the deck's m3.2) and on two SRAM input buffers at 0.761
+and 0.751 ns of slew, and the power goal stood open at 112.39 mW. The ECO left `clk_core` and six other clock
+nets open, so its database could not be extracted and its sign-off failed. `signoff/pending` lists each of
+these with its figure. The project's checks were still running on the frozen database when this commit was
+made, and the ECO database's checks had not started. `.ci/run` passed from a clean clone with an empty HOME at
+commit `f8c2991`; the flow up to the scan stage has changed since (clock gates from synthesis, the fixed
+outline) and has passed the scan-shift check at commit `e82f31e`, not CI.
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout. The
 ECO build is that database moved onto the kit update (no delay cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0
@@ -112,45 +120,50 @@ figures are estimates, as are power and IR drop, which count each SRAM at its st
 ## Release 1.1 targets
 
 The next release keeps the function, outline, pins and macros and brings down the clock insertion and the power.
-Run 20 built the frozen flow to GDS with the new tree and judged it with the sign-off tool's timing, layout and
-goal groups; run 21 stopped in the global-route stage. The function, logic and deck groups, the ECO and the
-release run were not run.
+Run 20 built the first tree to GDS and judged it with the sign-off tool's timing, layout and goal groups. Run
+23 is the release run, whose frozen build was signed off in full and failed as above.
 
-| Target | Limit | Release 1.0 (run 19) | Run 20 | Run 21 (`22a3802`, tree stage only) |
+| Target | Limit | Release 1.0 (run 19) | Run 20 | Run 23, frozen build (`dffbbc2`) |
 |---|---|---|---|---|
-| `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.035 ns | 3.139 ns on estimates |
-| same at tt and ff | given to the top | 2.712, 1.812 ns | 1.701, 1.111 ns | not measured |
-| spread of register arrivals at ss, delayed group aside (`check-clock_targets`) | at most 0.5 ns | 1.553 ns | 1.218 ns | 0.85 ns on estimates |
-| delayed group (product registers) after the others | 1.2 ns built in | 1.437 ns | 1.775 ns | not measured |
-| `hclk` mean arrival at ss | at most 0.985 ns | 0.983 ns | 0.918 ns | not measured |
-| power on the workload (estimate, SRAMs at 5 mW) | at most 110 mW | 119.6 mW | 114.5 mW | not measured |
-| clock group of that power | | 18.4 mW | 13.5 mW | not measured |
+| `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.035 ns | 3.109 ns |
+| same at tt and ff | given to the top | 2.712, 1.812 ns | 1.701, 1.111 ns | 1.736, 1.149 ns |
+| spread of register arrivals at ss, delayed group aside (`check-clock_targets`) | at most 0.5 ns | 1.553 ns | 1.218 ns | 0.922 ns (mean 3.261 ns on the check's extraction) |
+| `hclk` mean arrival at ss | at most 0.985 ns | 0.983 ns | 0.918 ns | 0.948 ns |
+| power on the workload (estimate, SRAMs at 5 mW) | at most 110 mW | 119.6 mW | 114.5 mW | 112.39 mW |
+| clock and sequential groups of that power | | 18.4, 19.4 mW | 13.5 mW, not split | 13.6, 17.2 mW |
 | delay cells in the final database | 0 | 260 | 0 | 0 |
-| pins over the slew limit at ss | 0 | 0 | 119 (clock leaves below gates) | not measured |
-| SRAM read-data load at ss | 22 fF (SDC), 27.56 fF (view) | 26.39 fF | not measured | not routed |
-| setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.197, +0.038 ns | +0.461, +0.049 ns on estimates |
-| setup at ss with the update's extraction (`make rcx-timing`) | margin for the ECO | −0.019 ns | −0.172 ns | not routed |
+| pins over the slew limit at ss | 0 | 0 | 119 (clock leaves below gates) | 2 (SRAM input buffers) |
+| routing and deck violations | 0 | 0, 0 | 0 router | 35 met3 spacing, 27 m3.2 |
+| setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.197, +0.038 ns | +0.216, +0.035 ns |
+| static IR drop (estimate) | 3% | 0.81% | 0.83% | 0.80% |
+| ECO build | signed off | SIGNOFF PASS | not run | clock nets left open, not timed |
 
 ## Open items
 
 Release 1.0 has nothing open, and its `signoff/pending` was empty. For the work toward release 1.1 at this
-commit, `signoff/pending` lists what the frozen build's sign-off fails, and these are open:
+commit, `signoff/pending` lists what run 23's sign-off runs failed, and these are open:
 
-- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group: 1.218 ns in run 20
-  (`make check-clock_targets`), and 0.85 ns on the tree stage's estimates in run 21. Late groups are not moved by the balancing step.
-- Power on the workload is over the 110 mW goal: 114.5 mW in run 20. Dropping the dummy loads and
-  the latency-balancing buffers gave 5.1 mW. Holding the placer's repairs back and mapping the fast units for
-  area were rejected at placement (runs/20 and runs/21), and `repair_timing -recover_power` resized 1,890 cells
-  for 0.2% of cell area before the incremental global route stopped on congestion, so it was taken out. Clock
-  gates on the registers that clock every cycle with idle data (about 4.2 mW by estimate, `u_regs.stage_config`
-  the largest) and a carry-save first stage in the multipliers are the means still to try, both RTL changes.
-- The non-default rule on the clock trunk and branch nets is applied at the end of the global-route stage
-  since commit `1e22462`, after run 21 started; it has not been through detailed routing yet.
-- The ECO, its sign-off, `rcx-timing`, the hand-off views and the release 1.1 run (one `make signoff` from a
-  clean checkout) have not been run on the new tree.
+- Routing and DRC: 35 met3 spacing violations beside clock nets in the frozen build, which the detailed router
+  did not report. The clock nets' double-width rule is released ahead of the antenna rounds, because the
+  rounds' global router stopped with GRT-0183 while it was on; the violations lie beside such nets.
+- Two SRAM input buffers at 0.761 and 0.751 ns of slew at ss against 0.75 ns.
+- The ECO round left seven clock nets open, `clk_core` between its port and the port buffer among them (the
+  met3 segment from the pin is gone from the ECO's DEF), so the ECO database has no valid SPEF and its timing,
+  power and IR groups could not run. The frozen database's net is whole.
+- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group after three attempts: 1.218 ns in
+  run 20 (extracted), 0.96 and 0.72 ns on the tree stage's estimates in runs 21 and 22, and 0.922 ns extracted
+  in run 23, where 90% of the registers lie within 0.41 ns. Taps whose builder tree has one more level and the host
+  read gates' subtrees arrive last (runs/22-clock-gating.rst).
+- Power on the workload is over the 110 mW goal: 112.39 mW in run 23, from 114.5 mW in run 20. Clock gates from
+  synthesis on the enabled registers and the new tree gave 2.1 mW, with the sequential group down from 19.4 to
+  17.2 mW. Holding the placer's repairs back, mapping the fast units for area and `repair_timing
+  -recover_power` were rejected (runs/20 and runs/21). A carry-save first stage in the multipliers, an RTL
+  change, is the mean still to try, and registers without an enable that reload the same value every cycle
+  (the FIR pairs' round constants, about 0.4 mW) are not gated.
+- The ECO, `rcx-timing`, the hand-off views and a passing release 1.1 run remain.
 - Review rows U3 to U7, U11, U12, U15, U16 and U18 to U20 in doc/design_review.rst are open or partly fixed.
-- The synthesized netlist has 94,807 cells, 1.26 times the corrected plan of about 75,000 and under the ceiling of
-  114,000 (runs/01-synthesis.rst).
+- The synthesized netlist has 93,948 cells with the clock gates from synthesis (94,807 in release 1.0), 1.25 times
+  the corrected plan of about 75,000 and under the ceiling of 114,000 (runs/01-synthesis.rst).
 - The specification gives no driver, load or shift-mode budget for the ports. The sign-off configurations set
   `buf_4`, 10 fF and the ADC side's 5 ns budget for them, as the SDC has.
 - The abstract LEF gives each supply two pins with the same shapes (`VDD` and `VDD_feed`, `VSS` and `VSS_feed`),
