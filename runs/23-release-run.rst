@@ -107,7 +107,12 @@ from the ``clk_core`` pin to the port buffer:
 
 The ECO's sign-off found seven such open clock nets (routing), so its timing, clock, electrical, power and IR
 groups could not run. Which step of the round cut the wires has not been found; the frozen database's nets are
-whole, and the ECO reroutes only nets whose cells changed.
+whole, and the ECO takes out only the wires of nets whose cells changed (42 nets here). ``clk_core`` and
+``u_front.u_iq_corrector.output_clk``, two of the seven open nets, carried the double-width rule in the
+global-route database, as did the nets beside the frozen build's spacing violations. Wires drawn to the rule
+and left without it after the detailed-route stage released it are therefore the likely common cause of both
+failures. It has not been tested; keeping the rule through the antenna rounds, or giving it only to the trunk
+and branch drivers' own nets, are the fixes to try.
 
 Of the project's checks on the frozen database, the reset simulation, SRAM-input registers, banned and delay
 cells (0 on the netlist and both databases), floorplan targets, hold-buffer share (0.04%) and the clock report

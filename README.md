@@ -149,7 +149,8 @@ commit, `signoff/pending` lists what run 23's sign-off runs failed, and these ar
 - Two SRAM input buffers at 0.761 and 0.751 ns of slew at ss against 0.75 ns.
 - The ECO round left seven clock nets open, `clk_core` between its port and the port buffer among them (the
   met3 segment from the pin is gone from the ECO's DEF), so the ECO database has no valid SPEF and its timing,
-  power and IR groups could not run. The frozen database's net is whole.
+  power and IR groups could not run. The frozen database's net is whole. Both this and the spacing violations
+  involve nets drawn to the double-width rule and then released from it; that cause is likely but not tested.
 - `clk_core`'s register arrivals spread over 0.5 ns without the delayed group after three attempts: 1.218 ns in
   run 20 (extracted), 0.96 and 0.72 ns on the tree stage's estimates in runs 21 and 22, and 0.922 ns extracted
   in run 23, where 90% of the registers lie within 0.41 ns. Taps whose builder tree has one more level and the host
