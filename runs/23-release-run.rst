@@ -114,21 +114,26 @@ and left without it after the detailed-route stage released it are therefore the
 failures. It has not been tested; keeping the rule through the antenna rounds, or giving it only to the trunk
 and branch drivers' own nets, are the fixes to try.
 
-Of the project's checks on the frozen database, the reset simulation, SRAM-input registers, banned and delay
-cells (0 on the netlist and both databases), floorplan targets, hold-buffer share (0.04%) and the clock report
-passed. ``check-clock_targets`` measured a mean of 3.261 ns and a spread of 0.922 ns (2.776 to 3.698 ns, 90% of
-the registers between 3.023 and 3.437 ns) and printed it as open, since ``clock_targets`` stands in
-``signoff/pending``:
+Every project check passed on the frozen database, and each failed on its bad input (``checks_frozen: exit
+0``): the reset simulation, SRAM-input registers, banned and delay cells (0 on the netlist and both
+databases), floorplan targets, hold-buffer share (0.04%), the clock report, the scaled extraction rules, the
+scan shift (a 418-bit pattern intact on all eight chains, and the new bad netlist with an inferred gate left
+closed fails), the shift-mode D-pin proof, the port-0 read order and the open-row probe. ``check-clock_targets``
+measured a mean of 3.261 ns and a spread of 0.922 ns (2.776 to 3.698 ns, 90% of the registers between 3.023 and
+3.437 ns) and printed it as open, since ``clock_targets`` stands in ``signoff/pending``. ``make rcx-timing``
+timed the frozen database with the update's extraction at −0.042 ns of setup on ``clk_core`` (release 1.0:
+−0.019 ns, run 20: −0.172 ns) and +0.329 ns of hold.
 
 .. code-block:: text
 
    CLOCK_TARGETS FAIL: spread 0.922 ns over 0.500 ns
    CLOCK_TARGETS OPEN: listed in signoff/pending (...)
+   clk_core   ss_100C_1v60      -0.042     -0.058      0.329     14369
 
 Not done
 --------
 
-The rest of the project's checks on the frozen database were still running, and those on the ECO database had not
-started, when this record was written; the run's log is kept in the build folder, not in the repository.
+The ECO's sign-off was still running its deck groups, and the checks on the ECO database had not started, when
+this record was written; the run's log is kept in the build folder, not in the repository.
 ``--record`` wrote the run's figures to the clone's ``runs/signoff.csv``; they were not copied, because the
 run was not a release. No hand-off views were written.

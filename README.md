@@ -49,8 +49,9 @@ the insertion targets (`clk_core` mean arrival 3.109 ns at ss, `hclk` 0.948 ns),
 met3 spacing violations beside clock nets (routing and the deck's m3.2) and on two SRAM input buffers at 0.761
 and 0.751 ns of slew, and the power goal stood open at 112.39 mW. The ECO left `clk_core` and six other clock
 nets open, so its database could not be extracted and its sign-off failed. `signoff/pending` lists each of
-these with its figure. The project's checks were still running on the frozen database when this commit was
-made, and the ECO database's checks had not started. `.ci/run` passed from a clean clone with an empty HOME at
+these with its figure. Every project check passed on the frozen database and failed on its bad input, the spread
+check printing its listed miss as open, and `make rcx-timing` gave −0.042 ns of setup with the update's
+extraction; the ECO database's checks had not started when this commit was made. `.ci/run` passed from a clean clone with an empty HOME at
 commit `f8c2991`; the flow up to the scan stage has changed since (clock gates from synthesis, the fixed
 outline) and has passed the scan-shift check at commit `e82f31e`, not CI.
 
