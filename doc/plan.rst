@@ -315,6 +315,12 @@ The plan is derived from the stage delays of the two clock buffers at ss, with t
 
 A stage costs 0.22 ns before any wire and 0.36 ns per millimetre of wire it drives, so over a given distance fewer and longer ``clkbuf_16`` stages are faster, up to the span where the slew leaves the 0.4 ns that the next stage's table was read at. The trunk is therefore one stage of about 1,300 um (0.7 ns with its slew of 0.38 ns). A repeater is added only beyond 1,500 um. On run 22's placement, with the trunk at 1,439 um, a repeater delayed the branch drivers' outputs by 0.21 ns, while without it the trunk's end slew was 0.64 ns at ss, under the 0.75 ns limit. From the end of the trunk the furthest tap lies about 1,100 um away along x and y, and a branch driver's arm to two taps is about 1,400 um of wire, 0.8 ns. Below a tap the builder needs a root, one or two H-tree levels and the leaf, about 0.6, 0.5 and 0.45 ns. A gated register passes the gate driver, the feeder, the gate (0.45 to 0.55 ns for ``sdlclkp_4`` with its leaf buffers) and its leaf, the same five stages as a free register. The insertion budget at ss is thus 0.6 ns for the port buffer and trunk, 0.8 ns for the branch, 1.55 to 2.05 ns for a tap, 3.0 to 3.5 ns in all, and the target for the mean register arrival on extracted wires is 3.5 ns. The gated path has the same budget, with the gate driver and the feeder in place of the branch and the tap's root.
 
+The trunk and branch nets above the leaves (nets driven by the clock port or a clock buffer that load only clock buffers and gates, 315 nets in run 23) are routed at twice the default width and spacing on met3 and met4 (rule ``clock_double``), which halves their wire resistance and keeps neighbours' coupling off them. The tool sets three conditions, each found in a run and worked round in the scripts:
+
+- The rule goes on at the end of the global-route stage, after every repair. A repair move that buffers a net copies the net's rule onto the new net, and when the resizer takes such a move back its journal cannot undo the copy, so the session stops with ODB-0445 (release 1.0 dropped the rule for that reason).
+- Antenna repair runs with the rule taken off and put back right after it: with the rule on, its incremental global route stopped with GRT-0183, a heap underflow in maze routing (run 22).
+- The detailed router reads drawn wires back at the layer's default width, whatever rule they were drawn to. A later routing session then routes neighbours at the default spacing beside a double-width wire (35 met3 spacing violations in run 23) and can rewrite such a net without its double-width segments (seven open clock nets in run 23's ECO). Every routing session after the first, the antenna rounds and the ECO, therefore takes these nets' wires out and draws them again from their guides (``take_out_ndr_wires`` in ``flow/lib/clock_ndr.tcl``).
+
 The targets follow from the limits and the period.
 
 .. list-table::

@@ -1,3 +1,4 @@
+source flow/lib/clock_ndr.tcl
 set antenna_round_limit 3
 
 proc remove_fill {} {
@@ -17,7 +18,8 @@ proc remove_fill {} {
 # it reads those wires and places diodes beside the gates, and detailed_route then routes the nets that
 # took diodes again inside their guides. With the margin of 30%, nets anywhere in the design that pass
 # check_antennas but stand above 70% of their limit get diodes too. The decap and fill cells are taken out
-# first to leave sites free.
+# first to leave sites free. The repair runs with the clock nets' rule off, and the router draws their
+# wires again with it on (flow/lib/clock_ndr.tcl says why).
 proc antenna_rounds {limit report drc_report} {
     global decap_cells fill_cells antenna_margin route_iterations
     set round 0
@@ -25,7 +27,8 @@ proc antenna_rounds {limit report drc_report} {
         incr round
         puts "antenna repair round $round"
         remove_fill
-        repair_antennas -ratio_margin $antenna_margin
+        repair_antennas_with_ndr_off -ratio_margin $antenna_margin
+        take_out_ndr_wires
         filler_placement [concat $decap_cells $fill_cells]
         global_connect
         detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1

@@ -124,6 +124,9 @@ foreach inst [$block getInsts] {
 }
 guide_new_nets $new_insts {met1 met2 met3 met4}
 
+# double-width clock nets, drawn again from their guides (flow/lib/clock_ndr.tcl says why)
+take_out_ndr_wires
+
 # decap and fill ahead of routing
 filler_placement [concat $decap_cells $fill_cells]
 global_connect

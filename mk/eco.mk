@@ -73,7 +73,7 @@ kit-update-bad: kit-update
 ECO_RUN = ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) ECO_THREADS=$(ECO_THREADS) KIT_UPDATE_LIB=$(KIT_UPDATE_LIB) KIT_UPDATE_RCX=$(KIT_UPDATE_RCX) \
     KIT_UPDATE_CAP_SCALE=$(KIT_UPDATE_CAP_SCALE) ECO_CHANGE_LIMIT_PCT=$(ECO_CHANGE_LIMIT_PCT) $(OPENROAD)
 ECO_EXTRACT_SCRIPTS := eco/common.tcl eco/compare.tcl $(COMMON)
-ECO_SCRIPTS := $(ECO_EXTRACT_SCRIPTS) eco/fixes.tcl eco/antenna.tcl
+ECO_SCRIPTS := $(ECO_EXTRACT_SCRIPTS) eco/fixes.tcl eco/antenna.tcl $(LIB)/clock_ndr.tcl
 
 eco: $(ECO_OUT)/6_final.gds $(ECO_OUT)/final/ss.spef
 

@@ -69,3 +69,58 @@ proc clock_trunk_nets {clock_port} {
     }
     return $trunk
 }
+
+# The rule off for the span of an antenna repair, and back on before the detailed router runs
+# The incremental global route inside repair_antennas stopped with GRT-0183 (heap underflow in maze routing)
+# while the clock nets carried the rule (run 22), so the repair runs with the rule off. The detailed router
+# must see the rule again when it draws these nets (take_out_ndr_wires below).
+proc release_clock_ndr {} {
+    set released {}
+    foreach net [[ord::get_db_block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend released [$net getName] [$rule getName]
+            $net setNonDefaultRule NULL
+        }
+    }
+    return $released
+}
+
+proc restore_clock_ndr {released} {
+    set block [ord::get_db_block]
+    set restored 0
+    foreach {name rule_name} $released {
+        set net [$block findNet $name]
+        set rule [$block findNonDefaultRule $rule_name]
+        if {$net eq "NULL" || $rule eq "NULL"} {
+            error "net $name or rule $rule_name is gone after the antenna repair"
+        }
+        $net setNonDefaultRule $rule
+        incr restored
+    }
+    return $restored
+}
+
+proc repair_antennas_with_ndr_off {args} {
+    set released [release_clock_ndr]
+    repair_antennas {*}$args
+    set restored [restore_clock_ndr $released]
+    puts "antenna repair ran with the rule off on $restored nets; the rule is back on them"
+}
+
+# double-width wires taken out ahead of a later detailed route
+# The detailed router reads a net's drawn wires back at the layer's default width, whatever rule the wire
+# carries (io::Parser::updateNetRouting reads no RULE opcode). In a later routing session it therefore
+# routes neighbours at the default spacing beside a double-width wire, and in run 23's ECO it rewrote seven
+# such nets without their double-width segments. Every session that routes again after the first takes
+# these wires out, and the router draws them afresh from their guides, at the rule's width.
+proc take_out_ndr_wires {} {
+    set taken 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr taken
+    }
+    puts "double-width nets taken out to be routed again: $taken"
+    return $taken
+}

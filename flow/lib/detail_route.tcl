@@ -1,4 +1,5 @@
 source flow/lib/open.tcl
+source flow/lib/clock_ndr.tcl
 load_stage $out/5_1_global_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -17,22 +18,11 @@ detailed_route -output_drc $out/logs/5_2_route_drc.rpt -droute_end_iter $route_i
 # antennas on the routed wires
 # Each round takes out the decap and fill cells, places diodes where the detailed wires still break the
 # ratio, fills again and reroutes. With the decap cells left in, 378 diodes found no site (DPL-0036).
-# The incremental global route inside the repair stopped with GRT-0183 (heap underflow in maze routing)
-# while 293 clock nets carried the double-width rule (run 22), so the rule comes off the nets first. Their
-# drawn wires keep its width and spacing; a net that a round reroutes gets default wires.
+# The repair runs with the clock nets' rule off, and the router draws their wires again with it on
+# (clock_ndr.tcl says why).
 set antenna_rounds 3
 set round 0
 set block [ord::get_db_block]
-if {[check_antennas -report_file $out/logs/antenna.rpt]} {
-    set released 0
-    foreach net [$block getNets] {
-        if {[$net getNonDefaultRule] ne "NULL"} {
-            $net setNonDefaultRule NULL
-            incr released
-        }
-    }
-    puts "clock nets released from the non-default rule ahead of the antenna rounds: $released"
-}
 while {[check_antennas -report_file $out/logs/antenna.rpt] && $round < $antenna_rounds} {
     incr round
     puts "antenna repair round $round"
@@ -41,9 +31,17 @@ while {[check_antennas -report_file $out/logs/antenna.rpt] && $round < $antenna_
             odb::dbInst_destroy $inst
         }
     }
-    repair_antennas -ratio_margin $antenna_margin
+    repair_antennas_with_ndr_off -ratio_margin $antenna_margin
+    take_out_ndr_wires
     filler_placement [concat $decap_cells $fill_cells]
     global_connect
     detailed_route -output_drc $out/logs/5_2_route_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
+set ruled 0
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        incr ruled
+    }
+}
+puts "clock nets on the double-width rule at the end of routing: $ruled"
 save_stage 5_2_route
