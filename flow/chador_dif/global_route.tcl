@@ -6,6 +6,12 @@ set sram_input_reach 250.0
 # A buffer 8 um from an SRAM input pin, outside the 6 um halo, takes a long run off the pin.
 set sram_input_buffer sky130_fd_sc_hd__buf_4
 set sram_input_buffer_distance 8.0
+# The wire from a far driver to that buffer read 0.751 and 0.761 ns of slew at ss once extracted on two
+# nets of about 480 um from a buf_6 (run 23), where the global-route estimate had passed repair's 30%
+# margin. A buffer whose driver stands farther than this gets a relay halfway. Cutting every signal wire
+# over 400 um instead (repair_design -max_wire_length) put 2,122 buffers on 1,574 nets and took setup at
+# global route from -0.067 to -0.302 ns and hclk from +2.4 to +0.6 ns (run 24), and was not kept.
+set sram_input_relay_reach 350.0
 
 # electrical margins on the global routes
 # With 10% margins the global-route repair left no pin over 0.70 ns on its estimates, but extracted after

@@ -13,6 +13,7 @@ limit_sram_outputs $sram_output_limit
 # SRAM inputs, buffered beside their pins before the first routing
 estimate_parasitics -placement
 buffer_sram_inputs $sram_input_reach $sram_input_buffer $sram_input_buffer_distance
+relay_sram_inputs $sram_input_relay_reach $sram_input_buffer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
@@ -44,8 +45,9 @@ report_check_types -max_slew -max_capacitance -max_fanout
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
 repair_timing -setup -repair_tns 100 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
-# SRAM input buffers that setup repair took out go back
+# SRAM input buffers and relays that setup repair took out go back
 buffer_sram_inputs $sram_input_reach $sram_input_buffer $sram_input_buffer_distance
+relay_sram_inputs $sram_input_relay_reach $sram_input_buffer
 detailed_placement
 file delete $out/logs/congestion.rpt $out/logs/congestion_incremental.rpt
 global_route -start_incremental

@@ -44,3 +44,34 @@ proc buffer_sram_inputs {reach buffer distance} {
     puts "SRAM input pins buffered: [llength $buffered] (reach $reach um)"
     return [llength $buffered]
 }
+
+# relays on the long wires into those buffers
+# A buffer beside an SRAM pin whose own driver stands farther than reach um away gets a second buffer
+# halfway between the two; the legaliser then moves it off any macro.
+proc relay_sram_inputs {reach buffer} {
+    set block [ord::get_db_block]
+    set relayed 0
+    foreach inst [$block getInsts] {
+        if {![string match sram_input_buffer* [$inst getName]]} continue
+        set input [$inst findITerm A]
+        set net [$input getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver $other
+            }
+        }
+        if {$driver eq ""} continue
+        lassign [$input getAvgXY] -> x y
+        lassign [$driver getAvgXY] -> driver_x driver_y
+        if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $reach} continue
+        set at_x [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]]
+        set at_y [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]
+        insert_buffer -load_pins [get_pins "[$inst getName]/A"] -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+            -location [list $at_x $at_y] -buffer_name sram_relay_buffer -net_name sram_relay_net
+        incr relayed
+    }
+    puts "SRAM input buffers relayed: $relayed (reach $reach um)"
+    return $relayed
+}
