@@ -12,6 +12,11 @@ set sram_input_buffer_distance 8.0
 # over 400 um instead (repair_design -max_wire_length) put 2,122 buffers on 1,574 nets and took setup at
 # global route from -0.067 to -0.302 ns and hclk from +2.4 to +0.6 ns (run 24), and was not kept.
 set sram_input_relay_reach 350.0
+# Electrical repair splits long nets with buffers of its own, and some of the wires between them run over
+# a millimetre: one of 1,190 um from a buf_12 across the north edge read 0.784 ns at ss extracted (run 24).
+# Each two-pin wire longer than this then gets a relay halfway; on run 24's global routes that was 93 nets.
+set long_wire_relay_reach 700.0
+set long_wire_relay_buffer sky130_fd_sc_hd__buf_8
 
 # electrical margins on the global routes
 # With 10% margins the global-route repair left no pin over 0.70 ns on its estimates, but extracted after

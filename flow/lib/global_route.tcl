@@ -48,6 +48,7 @@ repair_timing -hold -hold_margin $hold_margin -verbose
 # SRAM input buffers and relays that setup repair took out go back
 buffer_sram_inputs $sram_input_reach $sram_input_buffer $sram_input_buffer_distance
 relay_sram_inputs $sram_input_relay_reach $sram_input_buffer
+relay_long_wires $long_wire_relay_reach $long_wire_relay_buffer
 detailed_placement
 file delete $out/logs/congestion.rpt $out/logs/congestion_incremental.rpt
 global_route -start_incremental

@@ -75,3 +75,39 @@ proc relay_sram_inputs {reach buffer} {
     puts "SRAM input buffers relayed: $relayed (reach $reach um)"
     return $relayed
 }
+
+# relays on long two-pin wires
+# A signal net with a single standard-cell load farther than reach um from its driver gets a buffer
+# halfway. Clock nets, nets with a port and nets into macros are left to the steps above.
+proc relay_long_wires {reach buffer} {
+    set block [ord::get_db_block]
+    set targets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]]} continue
+        if {[$net getNonDefaultRule] ne "NULL"} continue
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+                lappend loads $iterm
+            }
+        }
+        if {$driver eq "" || [llength $loads] != 1} continue
+        set load [lindex $loads 0]
+        if {[[[$load getInst] getMaster] isBlock]} continue
+        lassign [$load getAvgXY] -> x y
+        lassign [$driver getAvgXY] -> driver_x driver_y
+        if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] <= $reach} continue
+        lappend targets [list "[[$load getInst] getName]/[[$load getMTerm] getName]" \
+            [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]]
+    }
+    foreach target $targets {
+        lassign $target pin_name at_x at_y
+        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+            -location [list $at_x $at_y] -buffer_name long_wire_relay -net_name long_wire_net
+    }
+    puts "long two-pin wires relayed: [llength $targets] (reach $reach um)"
+    return [llength $targets]
+}
