@@ -13,6 +13,42 @@ proc remove_fill {} {
     return $removed
 }
 
+# detailed routing with a retry on pins left without access
+# On run 24's database the ECO's detailed route stopped with DRT-1231 (a pin without an access point) on
+# a register's reset pin whose net the ECO had not touched. The pin's net then loses its wires too, and the
+# route runs again, up to five times. The message names the pin only in the log, which is read back.
+proc route_eco {drc_report} {
+    global route_iterations eco_out
+    # the session's log; a session without one (route_log empty) fails on the message instead
+    set log [expr {[info exists ::route_log] ? $::route_log : "$eco_out/logs/eco.log"}]
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
+            return
+        }
+        if {![string match *DRT-1231* $message] || $attempt > 5 || $log eq ""} {
+            error $message
+        }
+        set channel [open $log]
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        if {![llength $pins]} {
+            error "DRT-1231 without a pin name in $log"
+        }
+        # the database keeps the escaped name that the message prints
+        set pin_name [lindex $pins end]
+        set slash [string last / $pin_name]
+        set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "DRT-1231 on $pin_name, whose instance is not in the database"
+        }
+        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+        puts "DRT-1231 on $pin_name: wires of [$net getName] taken out, routing again (attempt [expr {$attempt + 1}])"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
 # antenna rounds on the detailed wires
 # The ECO runs no global routing, which repair_antennas does not need once the nets have detailed wires:
 # it reads those wires and places diodes beside the gates, and detailed_route then routes the nets that
@@ -31,7 +67,7 @@ proc antenna_rounds {limit report drc_report} {
         take_out_ndr_wires
         filler_placement [concat $decap_cells $fill_cells]
         global_connect
-        detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1
+        route_eco $drc_report
     }
     puts "antenna violations after $round repair rounds: $antennas"
     return $antennas

@@ -132,7 +132,7 @@ filler_placement [concat $decap_cells $fill_cells]
 global_connect
 
 # routing and antenna rounds
-detailed_route -output_drc $eco_out/logs/route_drc.rpt -droute_end_iter $route_iterations -verbose 1
+route_eco $eco_out/logs/route_drc.rpt
 antenna_rounds $antenna_round_limit $eco_out/logs/antenna.rpt $eco_out/logs/route_drc.rpt
 set violations 0
 if {[file exists $eco_out/logs/route_drc.rpt]} {
