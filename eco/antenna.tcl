@@ -13,40 +13,34 @@ proc remove_fill {} {
     return $removed
 }
 
-# detailed routing with a retry on pins left without access
-# On run 24's database the ECO's detailed route stopped with DRT-1231 (a pin without an access point) on
-# a register's reset pin whose net the ECO had not touched. The pin's net then loses its wires too, and the
-# route runs again, up to five times. The message names the pin only in the log, which is read back.
+# detailed routing that names the net of a DRT-1231
+# The router's error carries only its code; the pin without an access point is in its output, which is
+# captured as it is printed. Its net is added to access_nets.txt, and the ECO's make rule runs the round
+# again in a new session, which takes that net's wires out first (eco.tcl says why not in this session).
 proc route_eco {drc_report} {
     global route_iterations eco_out
-    # the session's log; a session without one (route_log empty) fails on the message instead
-    set log [expr {[info exists ::route_log] ? $::route_log : "$eco_out/logs/eco.log"}]
-    for {set attempt 1} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]} {
-            return
-        }
-        if {![string match *DRT-1231* $message] || $attempt > 5 || $log eq ""} {
-            error $message
-        }
-        set channel [open $log]
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $channel]]
-        close $channel
-        if {![llength $pins]} {
-            error "DRT-1231 without a pin name in $log"
-        }
-        # the database keeps the escaped name that the message prints
-        set pin_name [lindex $pins end]
-        set slash [string last / $pin_name]
-        set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "DRT-1231 on $pin_name, whose instance is not in the database"
-        }
-        set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-        puts "DRT-1231 on $pin_name: wires of [$net getName] taken out, routing again (attempt [expr {$attempt + 1}])"
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $route_iterations -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+        return
     }
+    set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {![llength $pins]} {
+        error $message
+    }
+    # the database keeps the escaped name that the message prints
+    set pin_name [lindex $pins end]
+    set slash [string last / $pin_name]
+    set inst [[ord::get_db_block] findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        error "$message: no access point on $pin_name, whose instance is not in the database"
+    }
+    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set channel [open $eco_out/access_nets.txt a]
+    puts $channel [$net getName]
+    close $channel
+    error "$message: no access point on $pin_name; net [$net getName] listed for the next attempt"
 }
 
 # antenna rounds on the detailed wires

@@ -2,8 +2,6 @@ source eco/common.tcl
 source eco/fixes.tcl
 source eco/antenna.tcl
 set bad_out $::env(ECO_ANTENNA_OUT)
-# this session writes no log of its own for route_eco to read
-set ::route_log ""
 file mkdir $bad_out
 
 # The bad database is the ECO's own with its SRAM output buffer moved this far from the macro and both of

@@ -113,6 +113,28 @@ foreach net [$block getNets] {
 }
 puts "routed nets taken out: $rerouted"
 
+# nets named by DRT-1231 in an earlier attempt
+# On run 24's database the detailed route stopped with DRT-1231 (a pin without an access point) on a
+# register's reset pin whose net the ECO had not changed. Routing again in the same session, with that net's
+# wires taken out, did not converge (887 violations among the clock nets after 64 iterations), so the make
+# rule starts a new session, and that session takes the named nets' wires out before it routes.
+set access_nets {}
+if {[file exists $eco_out/access_nets.txt]} {
+    set channel [open $eco_out/access_nets.txt]
+    set access_nets [split [string trim [read $channel]] \n]
+    close $channel
+}
+foreach name $access_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "net $name from $eco_out/access_nets.txt is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "nets named by DRT-1231 in earlier attempts taken out: [llength $access_nets]"
+
 # guides for the new nets
 # The nets whose wires were taken out keep the guides of the signed database's global routing, which cover
 # their pins unless a cell moved. New nets have none.
