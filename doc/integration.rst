@@ -220,23 +220,23 @@ The mean arrival of a clock is the mean latency of its register clock pins, each
      - 0.382 ns
      - 0.221 ns (89 registers, limit 0.75 ns)
 
-The next release builds ``clk_core`` to the plan in :doc:`plan`, with a trunk from the west pin, branch drivers over the quarters of the registers and gate feeders. It is not signed off. Sign-off's timing group gave these mean arrivals on the frozen database of run 23 (commit ``dffbbc2``), which a top built for the next release should expect in place of the figures above. The ECO build of that run was not timed.
+The next release builds ``clk_core`` to the plan in :doc:`plan`, with a trunk from the west pin, branch drivers over the quarters of the registers and gate feeders. It is not signed off. Sign-off's timing group gave these mean arrivals on the frozen databases of run 23 (commit ``dffbbc2``) and run 25 (commit ``f1f2cf2``), which a top built for the next release should expect in place of the figures above. Neither run's ECO build was timed in its release call.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock (run 23)
+   * - Clock (run 23 / run 25)
      - Mean arrival, ss
      - Mean arrival, tt
      - Mean arrival, ff
    * - ``clk_core``
-     - 3.109 ns
-     - 1.736 ns
-     - 1.149 ns
+     - 3.109 / 3.087 ns
+     - 1.736 / 1.725 ns
+     - 1.149 / 1.141 ns
    * - ``hclk``
-     - 0.948 ns
-     - 0.539 ns
-     - 0.366 ns
+     - 0.948 / 0.943 ns
+     - 0.539 / 0.535 ns
+     - 0.366 / 0.365 ns
 
 Every port budget counts from the mean arrival. ``common.sdc`` sets each budget with ``at_mean_arrival``, which names as ``-reference_pin`` the register whose clock pin lies nearest the mean at every corner. The top must therefore balance each clock to the block's mean arrival. A top register that exchanges data with the block must see its clock edge at the same time as the block's mean register, which is 4.794 ns at ss, 2.709 ns at tt and 1.810 ns at ff after the edge at the ``clk_core`` pin, and 0.985, 0.562 and 0.382 ns after the edge at the ``hclk`` pin. A port register's distance from the mean comes straight off its budget.
 

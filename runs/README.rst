@@ -347,3 +347,23 @@ tree. The records give the cause and the fix.
      - 35 routing, 27 deck (frozen)
      - 808,389
      - not a release: met3 spacing beside clock nets, 2 slew pins, 112.39 mW; the ECO left 7 clock nets open
+   * - 24-clock-rule-and-relays
+     - ``e281995`` to ``c5cd574``, working builds
+     - run 23's tree database through GDS, sign-off, ECO trials
+     - +0.225 (``6b9f4d0``)
+     - 0
+     - +0.039
+     - 0
+     - 0 routing, 0 deck
+     - 809,610
+     - redrawn clock rule: routing and DRC clean, ECO kept every clock net; one slew pin (long wire), then relays; ECO stopped on DRT-1231
+   * - 25-release-run
+     - ``f1f2cf2``, ECO again at ``c627b68``
+     - clean clone, GDS, both sign-off runs with ``--record``
+     - +0.182 frozen
+     - 0
+     - +0.039
+     - 0
+     - 0 routing, 0 deck
+     - 809,740
+     - not a release: 1 slew pin (443 um wire), 112.33 mW; the ECO stopped on DRT-1231

@@ -42,18 +42,20 @@ function, outline, pins or macros:
 - A project check whose miss stands in `signoff/pending` under its own key prints it as open and does not fail
   its target, as the sign-off tool treats its own rows (`check-pending-bad`).
 
-Run 23 (runs/23-release-run.rst) was the release 1.1 run: one `make signoff SIGNOFF_ARGS=--record` from a
-clean clone of commit `dffbbc2` with an empty build folder. It did not give release 1.1. The frozen build met
-the insertion targets (`clk_core` mean arrival 3.109 ns at ss, `hclk` 0.948 ns), setup (+0.216 ns) and hold
-(+0.035 ns), and passed function, equivalence, crossings, LVS, clocks and IR drop, but sign-off failed on 35
-met3 spacing violations beside clock nets (routing and the deck's m3.2) and on two SRAM input buffers at 0.761
-and 0.751 ns of slew, and the power goal stood open at 112.39 mW. The ECO left `clk_core` and six other clock
-nets open, so its database could not be extracted and its sign-off failed. `signoff/pending` lists each of
-these with its figure. Every project check passed on the frozen database and failed on its bad input, the spread
-check printing its listed miss as open, and `make rcx-timing` gave −0.042 ns of setup with the update's
-extraction; the ECO database's checks had not started when this commit was made. `.ci/run` passed from a clean clone with an empty HOME at
-commit `f8c2991`; the flow up to the scan stage has changed since (clock gates from synthesis, the fixed
-outline) and has passed the scan-shift check at commit `e82f31e`, not CI.
+Run 25 (runs/25-release-run.rst) was the second release 1.1 run: one `make signoff SIGNOFF_ARGS=--record`
+from a clean clone of commit `f1f2cf2` with an empty build folder. It did not give release 1.1. The frozen build
+passed 27 sign-off checks, among them lock, routing (0 violations), the kit's DRC deck, LVS, slack (+0.182 ns
+setup, +0.039 ns hold), clocks and IR drop, and met the insertion targets (`clk_core` mean arrival 3.087 ns at
+ss, `hclk` 0.943 ns), but failed on one slew pin (0.760 ns against 0.75 ns at the end of a 443 um wire from a
+`clkbuf_8`), and the power goal stood open at 112.33 mW. The ECO round stopped on a router error (DRT-1231, a
+pin without an access point on a net the ECO had not changed). Commit `c627b68` starts such a round again in a
+new session with that net routed afresh; the ECO branch was then run again in the same clone at that commit, as
+a separate make call (runs/25-release-run.rst gives its result). Run 23's spacing violations and open ECO clock
+nets are mended: the router reads double-width clock wires back at default width, so every later routing
+session now draws those nets again (runs/24-clock-rule-and-relays.rst). The last CI run stopped with `No
+space left on device` in its early sign-off step, at a time when this machine's disk was full of build caches;
+they were cleared, and `.ci/run` has not been run again since. Its last step, `make check-floorplan_targets-ci`
+and its bad input, passed on this commit's scan database in the working checkout.
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout. The
 ECO build is that database moved onto the kit update (no delay cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0
@@ -121,48 +123,50 @@ figures are estimates, as are power and IR drop, which count each SRAM at its st
 ## Release 1.1 targets
 
 The next release keeps the function, outline, pins and macros and brings down the clock insertion and the power.
-Run 20 built the first tree to GDS and judged it with the sign-off tool's timing, layout and goal groups. Run
-23 is the release run, whose frozen build was signed off in full and failed as above.
+Run 20 built the first tree to GDS and judged it with the sign-off tool's timing, layout and goal groups. Runs
+23 and 25 are release runs, whose frozen builds were signed off in full and failed as above.
 
-| Target | Limit | Release 1.0 (run 19) | Run 20 | Run 23, frozen build (`dffbbc2`) |
-|---|---|---|---|---|
-| `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.035 ns | 3.109 ns |
-| same at tt and ff | given to the top | 2.712, 1.812 ns | 1.701, 1.111 ns | 1.736, 1.149 ns |
-| spread of register arrivals at ss, delayed group aside (`check-clock_targets`) | at most 0.5 ns | 1.553 ns | 1.218 ns | 0.922 ns (mean 3.261 ns on the check's extraction) |
-| `hclk` mean arrival at ss | at most 0.985 ns | 0.983 ns | 0.918 ns | 0.948 ns |
-| power on the workload (estimate, SRAMs at 5 mW) | at most 110 mW | 119.6 mW | 114.5 mW | 112.39 mW |
-| clock and sequential groups of that power | | 18.4, 19.4 mW | 13.5 mW, not split | 13.6, 17.2 mW |
-| delay cells in the final database | 0 | 260 | 0 | 0 |
-| pins over the slew limit at ss | 0 | 0 | 119 (clock leaves below gates) | 2 (SRAM input buffers) |
-| routing and deck violations | 0 | 0, 0 | 0 router | 35 met3 spacing, 27 m3.2 |
-| setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.197, +0.038 ns | +0.216, +0.035 ns |
-| static IR drop (estimate) | 3% | 0.81% | 0.83% | 0.80% |
-| ECO build | signed off | SIGNOFF PASS | not run | clock nets left open, not timed |
+| Target | Limit | Release 1.0 (run 19) | Run 20 | Run 23, frozen build (`dffbbc2`) | Run 25, frozen build (`f1f2cf2`) |
+|---|---|---|---|---|---|
+| `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.035 ns | 3.109 ns | 3.087 ns |
+| same at tt and ff | given to the top | 2.712, 1.812 ns | 1.701, 1.111 ns | 1.736, 1.149 ns | 1.725, 1.141 ns |
+| spread of register arrivals at ss, delayed group aside (`check-clock_targets`) | at most 0.5 ns | 1.553 ns | 1.218 ns | 0.922 ns (mean 3.261 ns on the check's extraction) | 0.959 ns (mean 3.238 ns on the check's extraction) |
+| `hclk` mean arrival at ss | at most 0.985 ns | 0.983 ns | 0.918 ns | 0.948 ns | 0.943 ns |
+| power on the workload (estimate, SRAMs at 5 mW) | at most 110 mW | 119.6 mW | 114.5 mW | 112.39 mW | 112.33 mW |
+| clock and sequential groups of that power | | 18.4, 19.4 mW | 13.5 mW, not split | 13.6, 17.2 mW | 13.6, 17.2 mW |
+| delay cells in the final database | 0 | 260 | 0 | 0 | 0 |
+| pins over the slew limit at ss | 0 | 0 | 119 (clock leaves below gates) | 2 (SRAM input buffers) | 1 (end of a 443 um wire) |
+| routing and deck violations | 0 | 0, 0 | 0 router | 35 met3 spacing, 27 m3.2 | 0, 0 |
+| setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.197, +0.038 ns | +0.216, +0.035 ns | +0.182, +0.039 ns |
+| static IR drop (estimate) | 3% | 0.81% | 0.83% | 0.80% | 0.80% |
+| ECO build | signed off | SIGNOFF PASS | not run | clock nets left open, not timed | stopped on DRT-1231; run again at `c627b68` |
 
 ## Open items
 
 Release 1.0 has nothing open, and its `signoff/pending` was empty. For the work toward release 1.1 at this
-commit, `signoff/pending` lists what run 23's sign-off runs failed, and these are open:
+commit, these are open; `signoff/pending` lists each sign-off failure with its figure:
 
-- Routing and DRC: 35 met3 spacing violations beside clock nets in the frozen build, which the detailed router
-  did not report. The clock nets' double-width rule is released ahead of the antenna rounds, because the
-  rounds' global router stopped with GRT-0183 while it was on; the violations lie beside such nets.
-- Two SRAM input buffers at 0.761 and 0.751 ns of slew at ss against 0.75 ns.
-- The ECO round left seven clock nets open, `clk_core` between its port and the port buffer among them (the
-  met3 segment from the pin is gone from the ECO's DEF), so the ECO database has no valid SPEF and its timing,
-  power and IR groups could not run. The frozen database's net is whole. Both this and the spacing violations
-  involve nets drawn to the double-width rule and then released from it; that cause is likely but not tested.
+- Slew: one pin at 0.760 ns against 0.75 ns at ss in run 25 (`chador_dif:electrical`), at the end of a 443 um
+  two-pin wire from a `clkbuf_8` that global-route repair inserted. Run 23 had two such pins at SRAM input
+  buffers and run 24 one on a 1,190 um wire; relays now stand halfway on SRAM input wires over 350 um and on
+  two-pin wires over 700 um, and repair aims such wires under 0.525 ns on global-route estimates, where
+  extraction then read up to 0.78 ns. A relay threshold of 400 um (474 relays) is on trial in a working build
+  and not committed; a scripted repair on the routed database, as the ECO does, is the other mean.
+- The ECO round stopped on DRT-1231 on run 24's and run 25's builds, on the same register reset pin; why the
+  router finds no access point there is not known. A new session with that net routed afresh passed on run 24's
+  build (0 violations, 0.03% of cells changed).
 - `clk_core`'s register arrivals spread over 0.5 ns without the delayed group after three attempts: 1.218 ns in
-  run 20 (extracted), 0.96 and 0.72 ns on the tree stage's estimates in runs 21 and 22, and 0.922 ns extracted
-  in run 23, where 90% of the registers lie within 0.41 ns. Taps whose builder tree has one more level and the host
-  read gates' subtrees arrive last (runs/22-clock-gating.rst).
-- Power on the workload is over the 110 mW goal: 112.39 mW in run 23, from 114.5 mW in run 20. Clock gates from
-  synthesis on the enabled registers and the new tree gave 2.1 mW, with the sequential group down from 19.4 to
-  17.2 mW. Holding the placer's repairs back, mapping the fast units for area and `repair_timing
-  -recover_power` were rejected (runs/20 and runs/21). A carry-save first stage in the multipliers, an RTL
-  change, is the mean still to try, and registers without an enable that reload the same value every cycle
-  (the FIR pairs' round constants, about 0.4 mW) are not gated.
-- The ECO, `rcx-timing`, the hand-off views and a passing release 1.1 run remain.
+  run 20 (extracted), 0.96 and 0.72 ns on the tree stage's estimates in runs 21 and 22, and 0.922 and 0.959 ns
+  extracted in runs 23 and 25, where 90% of the registers lie within 0.39 to 0.41 ns. Taps whose builder tree
+  has one more level and the host read gates' subtrees arrive last (runs/22-clock-gating.rst). This stands in
+  `signoff/pending` as `clock_targets`.
+- Power on the workload is over the 110 mW goal: 112.33 mW in run 25, from 114.5 mW in run 20 and 119.6 mW in
+  release 1.0, after four means (the tree, synthesis clock gates, `repair_timing -recover_power` and area
+  mapping, the last two rejected). Buffers (`buf_*`) take 11.5 mW of run 23's instance power, most of it in
+  about 9,700 cells from the placement stages' electrical repair. A carry-save first stage in the multipliers,
+  an RTL change, is untried; the equivalence check's SAT bound makes a Booth mapping in synthesis a risk to the
+  proof, and it was not tried. The goal stands in `signoff/pending` for both configurations.
+- A signed ECO build, the hand-off views, both `--record` rows and a passing release 1.1 run remain.
 - Review rows U3 to U7, U11, U12, U15, U16 and U18 to U20 in doc/design_review.rst are open or partly fixed.
 - The synthesized netlist has 93,948 cells with the clock gates from synthesis (94,807 in release 1.0), 1.25 times
   the corrected plan of about 75,000 and under the ceiling of 114,000 (runs/01-synthesis.rst).
