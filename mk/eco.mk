@@ -86,11 +86,11 @@ $(ECO_OUT)/start/ss.spef: $(ECO_OUT)/start.key eco/extract.tcl $(ECO_EXTRACT_SCR
 	ECO_EXTRACT_DB=$(ECO_START) ECO_EXTRACT_OUT=$(ECO_OUT)/start $(ECO_RUN) eco/extract.tcl \
 	    -log $(ECO_OUT)/logs/extract_start.log
 
-# A round that stops on DRT-1231 names the pin's net in access_nets.txt and is started again, up to three
+# A round that stops on DRT-1231 names the pin's net in access_nets.txt and is started again, up to four
 # times, in a new session that routes that net afresh (eco/eco.tcl); any other error stops the rule.
 $(ECO_OUT)/6_final.odb: $(ECO_OUT)/start/ss.spef eco/eco.tcl $(ECO_SCRIPTS)
 	rm -f $(ECO_OUT)/access_nets.txt
-	for attempt in 1 2 3; do \
+	for attempt in 1 2 3 4 5; do \
 	    listed=$$(cat $(ECO_OUT)/access_nets.txt 2>/dev/null | wc -l); \
 	    if $(ECO_RUN) eco/eco.tcl -log $(ECO_OUT)/logs/eco_$$attempt.log; then \
 	        cp $(ECO_OUT)/logs/eco_$$attempt.log $(ECO_OUT)/logs/eco.log; exit 0; fi; \

@@ -79,3 +79,22 @@ its access points in the frozen database.
   to 0 violations in four iterations, left no net without wires and passed the ECO comparison (0.03% of 104,171
   standard cells changed). Why the router finds no access point on that pin in the ECO, when the frozen build
   routed it, has not been found.
+
+Relays at 400 um (trial, not kept)
+----------------------------------
+
+After run 25's slow pin (a 443 um wire), build ``dev_i`` lowered the two-pin relay threshold to 400 um on run
+25's tree database: 474 relays. The incremental global route then left overflow, so the stage routed every
+net again and skipped its antenna repair; the detailed route found 547 nets over the antenna ratio, and three
+rounds left one. Sign-off's timing and electrical groups on it:
+
+.. code-block:: text
+
+   PASS  slack        setup +0.286 ns, hold +0.047 ns
+   FAIL  electrical   27 pins over; worst u_fir.gen_pair[0].u_pair.u_hist_bank.u_macro/addr1[0] 0.9889 ns,
+                      long_wire_relay30855/A 0.8582 ns (at most 0.75)
+
+The threshold stays at 700 um. The relays' cells crowd the global routes, and the diodes of the late antenna
+rounds slow the SRAM address pins, so a lower threshold trades one slow pin for many. Mending the last slow
+pins on the routed database, as the ECO's round does (it left no pin over on run 25's database), is the
+better mean, and is not built yet.

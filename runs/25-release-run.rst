@@ -92,3 +92,70 @@ The ECO round of the release call stopped in its detailed route with DRT-1231 (n
 ``u_regs.stage_config[40]$_DFFE_PN0P_/RESET_B``, the same pin as on run 24's build, and the scripts at
 ``f1f2cf2`` could not read the pin's name from the log file, which had not been written yet. With no ECO
 database, the ECO's sign-off and checks failed at once.
+
+ECO branch again at ``c627b68``
+-------------------------------
+
+``make signoff-eco SIGNOFF_ARGS=--record`` ran in the clone after ``git pull`` to ``c627b68``, on run 25's
+frozen database (00:02 on the machine's clock). The round needed three sessions:
+
+.. code-block:: text
+
+   ECO attempt 1 stopped on DRT-1231: net23545   (u_regs.stage_config[40]$_DFFE_PN0P_/RESET_B)
+   ECO attempt 2 stopped on DRT-1231: net23514   (u_regs.profile_gain[0]$_DFFE_PN0P_/RESET_B)
+   attempt 3: 39 changed nets, 2 listed nets and 315 ruled clock nets routed again; 0 router violations,
+              0 antenna nets
+   ECO_COMPARE PASS: 0.02% of 104258 standard cells changed; outline, pins, macros, taps and grid unchanged;
+              no banned cell
+
+Both listed nets are reset nets of the register block (31 and 24 pins), neither carries antenna jumpers, and
+neither was changed by the round. The third session was the rule's last, so the rule now allows five.
+
+.. code-block:: text
+
+   SIGNOFF OPEN chador_dif_eco (not signed off): 29 passed; open: goals;
+       not applicable: rebuilt, levels, faults, record
+   OPEN  goals        power_mw: 114.22 (at most 110)
+
+Every other group passed on the ECO database with the update's Liberty and extraction: lock, function,
+equivalence, frozen (outline, pins, logic and met5 kept), placement, routing, the deck, LVS, antenna, slack,
+clocks, electrical (0 slew pins over, the frozen build's slow pin mended by the round), constraints, grid and
+IR drop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO build of run 25
+   * - changed standard cells
+     - 0.022% (11 added, 0 removed, 9 resized, 4 moved)
+   * - ``clk_core`` mean arrival, ss / tt / ff
+     - 3.233 / 1.807 / 1.192 ns
+   * - ``hclk`` mean arrival, ss / tt / ff
+     - 0.964 / 0.547 / 0.372 ns
+   * - setup (``func``, ss), hold (worst)
+     - +0.073, +0.050 ns
+   * - port registers from the mean, clock-pin slew at tt
+     - 0.181 ns, 126.4 ps
+   * - power on the workload (estimate, SRAMs at 5 mW); clock, sequential, combinational, macro
+     - 114.22 mW; 14.2, 17.4, 34.3, 48.3 mW
+   * - static IR drop (estimate)
+     - 0.83%
+
+``--record`` wrote both configurations' figures to the clone's ``runs/signoff.csv``; they were not copied,
+because the frozen build failed and the ECO branch was not part of the release call.
+
+Project checks
+--------------
+
+Every project check passed on both databases and failed on its bad input (``checks_frozen`` and
+``checks_eco`` both exit 0): reset simulation, SRAM-input registers, banned and delay cells (0 on the netlist
+and both databases), floorplan targets, hold-buffer share (0.04%), clock report, scaled extraction rules, scan
+shift (a 418-bit pattern intact on all eight chains), the shift-mode D-pin proof, the port-0 read order, the
+ECO comparison and the pending probe. ``check-clock_targets`` printed its listed miss as open: a spread of 0.959
+ns on the frozen database and 1.009 ns on the ECO database (mean 3.390 ns, the delayed group 1.271 ns after the
+others). ``make rcx-timing`` timed the frozen database with the update's extraction at −0.080 ns of setup on
+``clk_core`` (run 23: −0.042 ns) and +0.318 ns of hold; the ECO database, timed by sign-off with the update,
+has +0.073 ns.
+
+Not done: the hand-off views of either database, and copying the ``--record`` rows.

@@ -50,7 +50,11 @@ ss, `hclk` 0.943 ns), but failed on one slew pin (0.760 ns against 0.75 ns at th
 `clkbuf_8`), and the power goal stood open at 112.33 mW. The ECO round stopped on a router error (DRT-1231, a
 pin without an access point on a net the ECO had not changed). Commit `c627b68` starts such a round again in a
 new session with that net routed afresh; the ECO branch was then run again in the same clone at that commit, as
-a separate make call (runs/25-release-run.rst gives its result). Run 23's spacing violations and open ECO clock
+a separate make call. Its round needed three sessions (two reset nets named by DRT-1231), changed 0.022% of
+the cells, and gave SIGNOFF OPEN on the ECO configuration: 29 checks passed with the update's Liberty and
+extraction (setup +0.073 ns, hold +0.050 ns, no slew pin over, `clk_core` 3.233 ns at ss), and the power goal
+stood open at 114.22 mW. Every project check passed on both databases and failed on its bad input;
+`make rcx-timing` gave −0.080 ns of setup on the frozen database with the update's extraction. Run 23's spacing violations and open ECO clock
 nets are mended: the router reads double-width clock wires back at default width, so every later routing
 session now draws those nets again (runs/24-clock-rule-and-relays.rst). The last CI run stopped with `No
 space left on device` in its early sign-off step, at a time when this machine's disk was full of build caches;
@@ -139,7 +143,7 @@ Run 20 built the first tree to GDS and judged it with the sign-off tool's timing
 | routing and deck violations | 0 | 0, 0 | 0 router | 35 met3 spacing, 27 m3.2 | 0, 0 |
 | setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.197, +0.038 ns | +0.216, +0.035 ns | +0.182, +0.039 ns |
 | static IR drop (estimate) | 3% | 0.81% | 0.83% | 0.80% | 0.80% |
-| ECO build | signed off | SIGNOFF PASS | not run | clock nets left open, not timed | stopped on DRT-1231; run again at `c627b68` |
+| ECO build | signed off | SIGNOFF PASS | not run | clock nets left open, not timed | SIGNOFF OPEN at `c627b68`: 29 passed, power 114.22 mW open |
 
 ## Open items
 
@@ -150,11 +154,12 @@ commit, these are open; `signoff/pending` lists each sign-off failure with its f
   two-pin wire from a `clkbuf_8` that global-route repair inserted. Run 23 had two such pins at SRAM input
   buffers and run 24 one on a 1,190 um wire; relays now stand halfway on SRAM input wires over 350 um and on
   two-pin wires over 700 um, and repair aims such wires under 0.525 ns on global-route estimates, where
-  extraction then read up to 0.78 ns. A relay threshold of 400 um (474 relays) is on trial in a working build
-  and not committed; a scripted repair on the routed database, as the ECO does, is the other mean.
-- The ECO round stopped on DRT-1231 on run 24's and run 25's builds, on the same register reset pin; why the
-  router finds no access point there is not known. A new session with that net routed afresh passed on run 24's
-  build (0 violations, 0.03% of cells changed).
+  extraction then read up to 0.78 ns. A relay threshold of 400 um (474 relays) left 27 pins over, through
+  global-route overflow and late antenna diodes (runs/24), and was not kept; a scripted repair of the last pins
+  on the routed database, as the ECO's round does, is the mean still to build.
+- The ECO round stops on DRT-1231 on run 24's and run 25's builds, first on the same register reset pin; why the
+  router finds no access point there is not known. A new session with the named net routed afresh passed on
+  run 24's build in the second session and on run 25's in the third.
 - `clk_core`'s register arrivals spread over 0.5 ns without the delayed group after three attempts: 1.218 ns in
   run 20 (extracted), 0.96 and 0.72 ns on the tree stage's estimates in runs 21 and 22, and 0.922 and 0.959 ns
   extracted in runs 23 and 25, where 90% of the registers lie within 0.39 to 0.41 ns. Taps whose builder tree
