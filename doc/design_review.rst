@@ -270,5 +270,10 @@ Each finding below is a concrete case worked through the plan against the requir
    * - V6
      - The release 1.0 run built the flow at one commit and ran ``make signoff`` at another.
      - moderate
-     - Open. The release 1.1 run must be one ``make signoff`` from a clean checkout, with nothing run before it. Run 23 was such a run, at commit ``dffbbc2``, but its builds failed sign-off, so it is not a release.
-     - runs/23-release-run.rst.
+     - Open. The release 1.1 run must be one ``make signoff`` from a clean checkout, with nothing run before it. Runs 23 (``dffbbc2``) and 25 (``f1f2cf2``) were such runs, but their frozen builds failed sign-off, so neither is a release.
+     - runs/23-release-run.rst, runs/25-release-run.rst.
+   * - V7
+     - The clock nets' double-width rule was taken off ahead of the antenna rounds (GRT-0183 with it on), and run 23 then had 35 met3 spacing violations beside those nets, which the router did not report, and its ECO left seven clock nets open. The router reads every drawn wire back at the layer's default width, so any later routing session misjudges a double-width wire.
+     - serious
+     - Fixed. Antenna repair runs with the rule off and puts it back; every later routing session (the antenna rounds and the ECO) takes the ruled nets' wires out and draws them again with the rule on (``take_out_ndr_wires``, :doc:`plan`).
+     - Sign-off's routing check and the kit's deck: 0 and 0 on run 25's frozen build and on its ECO build (runs/25-release-run.rst).

@@ -366,4 +366,4 @@ tree. The records give the cause and the fix.
      - 0
      - 0 routing, 0 deck
      - 809,740
-     - not a release: 1 slew pin (443 um wire), 112.33 mW; the ECO stopped on DRT-1231
+     - not a release: 1 slew pin (443 um wire), 112.33 mW; ECO again at ``c627b68``: SIGNOFF OPEN, 29 passed, 114.22 mW open

@@ -31,12 +31,15 @@ function, outline, pins or macros:
   registers, four branch drivers over quarters of the registers, eight taps built by the tree builder, clock
   gates on feeders of their own, and a balancing step. Release 1.0's latency balancing (five `clkbuf_16`,
   1.5 ns ahead of every register) and the tree builder's dummy loads are gone. The trunk and branch nets get
-  double width and spacing in the global-route stage.
+  double width and spacing in the global-route stage, and every later routing session (the antenna rounds and
+  the ECO) draws them again, because the router reads drawn wires back at default width.
 - Synthesis gives each enable of eight or more flip-flops on the core clock a clock gate (36 gates over 761
   flip-flops), and the scan stage opens those gates in shift.
 - The outline is held at release 1.0's, whatever size the netlist would give.
 - Delay cells are kept out of every stage and counted by `check-banned_cells` as a figure of their own.
 - The SRAM read-data pins are held to 20 fF in repair, which the SDC's pin limit of 22 fF never achieved.
+- Relay buffers stand halfway on SRAM input wires over 350 um and on two-pin wires over 700 um.
+- The ECO round that stops on DRT-1231 starts again in a new session with the named net routed afresh.
 - The `route_repair` stage is gone, and the ECO's antenna rounds are shown to work on a bad input
   (`make eco-antenna-bad`).
 - A project check whose miss stands in `signoff/pending` under its own key prints it as open and does not fail
