@@ -72,7 +72,7 @@
       "+test=agc",
       "+test=host",
       "+test=resets",
-      "+test=plan_change",
+      "+test=plan_change,plan_pairs",
       "+test=valid_bits",
       "+test=profile_change",
       "+test=saturation",

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each finding below is a concrete case worked through the plan against the requirements. Rows R1 to R13 come from the first reading and S1 to S3 from a second one, and each of them was fixed in the specification before the RTL was written. Rows T1 to T10 take the two-cycle host read of SRAM port 0 through the RTL, the constraints and the port-0 read check, with E the edge at which a macro samples the read, as in :doc:`interface`. Rows U1 to U20 come from a reading of the release 1.1 clock tree plan before it was built, against corners, scan shift, the SRAM half-cycle read, the gates' enables and the deliberate skew, and rows V1 to V6 take the findings of the release 1.0 review. Their fix begins with Stands when nothing must change, and with Open when a change is still due. The last column names the testbench run (``test=...``), the check or the flow step that shows the case.
+Each finding below is a concrete case worked through the plan against the requirements. Rows R1 to R13 come from the first reading and S1 to S3 from a second one, and each of them was fixed in the specification before the RTL was written. Rows T1 to T10 take the two-cycle host read of SRAM port 0 through the RTL, the constraints and the port-0 read check, with E the edge at which a macro samples the read, as in :doc:`interface`. Rows U1 to U20 come from a reading of the release 1.1 clock tree plan before it was built, against corners, scan shift, the SRAM half-cycle read, the gates' enables and the deliberate skew, rows V1 to V6 take the findings of the release 1.0 review, and row W1 takes two changes of plan that wait for their seeding rounds at the same time. Their fix begins with Stands when nothing must change, and with Open when a change is still due. The last column names the testbench run (``test=...``), the check or the flow step that shows the case.
 
 .. list-table::
    :header-rows: 1
@@ -85,8 +85,8 @@ Each finding below is a concrete case worked through the plan against the requir
    * - S2
      - An asynchronous core reset falling just before a ``clk_core`` edge could clear the address registers of a macro partly while it latched a write, writing a wrong word of another profile.
      - serious
-     - The registers that drive macro inputs take a reset that is synchronized in both assertion and release, so they change only on clock edges.
-     - ``make check-macro_inputs`` on the synthesized netlist: no register that drives a macro input has an asynchronous set or clear.
+     - The registers that drive macro inputs take a reset that is synchronized in both assertion and release, and so does every register in their enable and data cones (the host requests and handshakes, the control word, restart and plan change, the seeding state, and the stage phases, fill counts and valids). Their inputs then change only on clock edges.
+     - ``make check-macro_inputs`` on the synthesized netlist: no register that drives a macro input has an asynchronous set or clear, and none lies in the enable or data cone of one. The cone walk includes the clock gates on the registers' clocks and on the macro clocks. Each part fails on its own bad netlist (``make check-macro_inputs-bad``).
    * - S3
      - A channel plan with fewer than eight spurs had to load ω = 0 into its unused notches, which then cut DC, inside the wanted channel, and could track onto wanted energy.
      - serious
@@ -277,3 +277,8 @@ Each finding below is a concrete case worked through the plan against the requir
      - serious
      - Fixed. Antenna repair runs with the rule off and puts it back; every later routing session (the antenna rounds and the ECO) takes the ruled nets' wires out and draws them again with the rule on (``take_out_ndr_wires``, :doc:`plan`).
      - Sign-off's routing check and the kit's deck: 0 and 0 on run 25's frozen build and on its ECO build (runs/25-release-run.rst).
+   * - W1
+     - A change of plan that applied while an earlier change still waited for its seeding round, up to three rounds, replaced the earlier change, which was then never seeded. The notches ran on the old plan's seeds and state until the later change's round.
+     - serious
+     - Fixed. The seeder keeps a slot for each of the next eight rounds, and a change marks the slot of its own round, so every change is seeded in its round and a later change for the same round replaces the plan in that slot. The model follows the same rule.
+     - ``test=plan_change,plan_pairs`` runs five pairs of changes, one, two and three rounds apart and two pairs in the same round, each pair with one staged and one untimed change, and compares every output with the model.

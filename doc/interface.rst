@@ -150,7 +150,7 @@ The host port is an AHB-Lite slave on ``hclk`` with a 16-bit byte address. Only 
    * - A transfer in flight when the core reset asserts
      - ERROR; the access may have taken effect
 
-An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low, as AHB requires. A valid transfer crosses into the core and back through the handshake, so it takes about 6 ``hclk`` cycles; the exact number depends on the clocks' phase. Writes are not posted: the response tells whether the write took effect. ``ahb_hrdata`` is defined only in the cycle that completes an OKAY read. A master may start a transfer in the first cycle after ``hresetn`` rises.
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low, as AHB requires. A valid transfer crosses into the core and back through the handshake. At the rated clocks a register transfer has 6 wait states, a coefficient or spur-table write 8 and a read 9. Metastability in the two synchronizers can add up to two. Writes are not posted: the response tells whether the write took effect. ``ahb_hrdata`` is defined only in the cycle that completes an OKAY read. A master may start a transfer in the first cycle after ``hresetn`` rises. ``hclk`` may be stopped between transfers. ``irq`` then holds until ``hclk`` runs again.
 
 Inside the core a transfer takes a fixed number of ``clk_core`` cycles, counted from the edge at which the synchronized request is taken to the edge at which the response is handed back to the crossing.
 
@@ -166,7 +166,7 @@ Inside the core a transfer takes a fixed number of ``clk_core`` cycles, counted 
    * - Coefficient or spur-table read
      - 8
 
-A spur-table access can take longer while the notches are seeded (see below). The extra cycle of a memory read (12.5 ns) adds no ``hclk`` wait state or one, depending on the phase of the two clocks.
+A spur-table access can take longer while the notches are seeded (see below).
 
 Register map
 ------------
@@ -287,6 +287,15 @@ Registers are 32 bits wide. Bits not listed read 0 and ignore writes. A write to
      - 0
      - 15:0 ω of notch 2i, 31:16 ω of notch 2i + 1
 
+The ``STATUS`` bits are set as follows:
+
+- ``out_sat``: the digital gain's sat16 clipped I or Q of an output.
+- ``fir_sat``: a FIR stage's sat16 clipped an output that the stage emitted.
+- ``notch_sat``: an active notch's sat16 clipped its output. Every clip of its 17-bit state does this too.
+- ``vga_rail``: an AGC step left A at 0 or 8191. The load of A at a restart does not set it.
+
+The IQ unit's clips set no bit. A bit is set no later than one ``clk_core`` cycle after the output or gain step that carries the clip reaches the pins. ``irq`` follows the OR of the masked bits through one ``clk_core`` register and a two-stage synchronizer on ``hclk``.
+
 The window fields take every value from 0 to 15. ``AGC_FAST.window`` is meant to be 2 to 12 and the other two 0 to 8, but the arithmetic in :doc:`plan` holds for all values.
 
 Memory map
@@ -343,7 +352,7 @@ Port 0 of each history bank is written by the FIR engine with every new input sa
 Control changes
 ---------------
 
-A write to ``CTRL`` applies at once, at a sample that the crossing decides. A write to ``EVENT_CTRL`` arms a staged change. When ``SAMPLE_COUNT`` reaches ``EVENT_TIME``, the staged value is applied exactly as a write to ``CTRL``, with sample ``EVENT_TIME`` the first sample under it, ``event_pending`` clears and ``event_done`` is set. A new write to ``EVENT_CTRL`` while armed replaces the staged value.
+A write to ``CTRL`` applies at once, at a sample that the crossing decides. A write to ``EVENT_CTRL`` arms a staged change. When ``SAMPLE_COUNT`` equals ``EVENT_TIME`` as the register then holds it, so a write to ``EVENT_TIME`` moves an armed change, the staged value is applied exactly as a write to ``CTRL``, with sample ``EVENT_TIME`` the first sample under it, ``event_pending`` clears and ``event_done`` is set. A new write to ``EVENT_CTRL`` while armed replaces the staged value. A change armed after its sample has passed applies when ``SAMPLE_COUNT`` comes round to ``EVENT_TIME``, 2\ :sup:`32` samples later.
 
 .. list-table::
    :header-rows: 1
@@ -357,16 +366,22 @@ A write to ``CTRL`` applies at once, at a sample that the crossing decides. A wr
    * - ``plan``
      - the notches are seeded again, in round ⌊(S − R)/8⌋ + 3
    * - ``enable`` from 1 to 0
-     - the data path stops, ``bb_valid`` stays low, ``vga_gain`` holds
-   * - ``iq_track``, ``notch_on``, ``notch_track``, loop enables
-     - take effect within 2 post-CIC samples; the exact sample is not specified
+     - the data path stops at the edge that captures the applied sample. No output or AGC step reaches the pins after that edge. ``bb_valid`` stays low, ``vga_gain`` holds, and ``IQ_STATE``, ``NOTCH_FREQ`` and ``AGC_STATE`` hold from 8 cycles after that edge until the next restart
+   * - ``iq_track``
+     - read at the end of each window
+   * - ``notch_on``, ``notch_track``
+     - reach each notch at its next slot of the wavefront. Notch *k* switches at post-CIC sample *r* − *k*, where *r* is the round under way when the change applies, or the round before or after it
+   * - loop enables
+     - windows are counted from the restart whatever the loop enables are. A loop steps at the end of each window that ends while its bit is set
 
-The bench and the model change the bits of the last row only while ``enable`` is clear, or at a restart.
+``NCO_FREQ`` written while ``enable`` is set changes the phase step from a sample that the crossing decides, and the phase goes on without a jump. ``IQ_CFG``, ``NOTCH_CFG``, ``AGC_FAST``, ``AGC_SLOW``, ``AGC_DGAIN`` and ``AGC_CTRL.order`` written while ``enable`` is set take effect at once. The loops' results are then not specified until the next restart.
+
+The bench and the model change the bits of the last three rows only while ``enable`` is clear, or at a restart.
 
 Refused writes
 --------------
 
-The core refuses the following writes with ERROR. A refused write changes nothing and sets ``STATUS.refused``.
+The core refuses the following writes with ERROR. A refused write changes nothing and sets ``STATUS.refused``. Only these writes set ``STATUS.refused``. An unmapped, byte, halfword or unaligned transfer does not.
 
 .. list-table::
    :header-rows: 1
@@ -398,6 +413,8 @@ Where requests meet
      - the host access waits until the eight seed reads are done, then completes
    * - Host write to ``CTRL`` in the cycle in which a staged change applies
      - the staged change applies first, then the host write
+   * - Host write to ``EVENT_CTRL`` or ``EVENT_TIME`` in the cycle in which the armed change applies
+     - the armed change applies first, then the write
    * - Host clear of a ``STATUS`` bit in the cycle in which it is set again
      - the bit stays set
    * - Host write to ``IQ_INIT``, ``AGC_CTRL.vga_init`` or ``PROFILE_GAIN`` while a loop runs

@@ -23,7 +23,7 @@ A change of ``CTRL`` can be timed. A write to ``EVENT_CTRL`` stages a value that
 NCO mixer
 ---------
 
-The phase of relative sample *i* is φ = *i* · ``NCO_FREQ`` mod 2\ :sup:`32`. Its top ten bits *a* = φ[31:22] address a quarter-wave table of 256 entries, ``Q[k] = round(8191 · sin(2π(k + 0.5)/1024))``. The half-step offset keeps the table symmetric, so no entry is zero and the largest is 8191.
+The phase φ is 0 at relative sample 0 and advances by ``NCO_FREQ`` with each sample, modulo 2\ :sup:`32`. Its top ten bits *a* = φ[31:22] address a quarter-wave table of 256 entries, ``Q[k] = round(8191 · sin(2π(k + 0.5)/1024))``. The half-step offset keeps the table symmetric, so no entry is zero and the largest is 8191.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +108,7 @@ With ``notch_track`` set, the frequency follows a least-mean-squares step that r
 | e = y1'_r · v_i − y1'_i · v_r
 | ω ← (ω − (e >> (16 + μ))) mod 2\ :sup:`16`
 
-where y1' is the new state sat17(y) and μ = ``NOTCH_CFG.step``. A notch whose valid bit is clear, and every notch while ``notch_on`` is clear, passes its input unchanged (out = x) with the same latency and keeps its state.
+where y1' is the new state sat17(y) and μ = ``NOTCH_CFG.step``. A notch whose valid bit is clear, and every notch while ``notch_on`` is clear, passes its input unchanged (out = x) with the same latency and keeps its state. The capture range of tracking and the depth of a notch are not specified beyond this arithmetic.
 
 Wavefront schedule
 ~~~~~~~~~~~~~~~~~~
@@ -132,7 +132,7 @@ The spur table holds 32 channel plans of eight words. Word 8·P + *k* seeds notc
    * - 15:0
      - ω
 
-At a restart every notch is seeded from the plan in ``CTRL.plan``, with x1 = y1 = 0, before it processes post-CIC sample 0. A change of ``CTRL.plan`` that applies at sample *S* while ``enable`` is set seeds the notches again in round *r*\ :sub:`0` = ⌊(*S* − *R*)/8⌋ + 3: notch *k* processes post-CIC sample *r*\ :sub:`0` − *k* with the new seed and cleared x1 and y1. The seed enters through a multiplexer ahead of the first pipeline stage, in the notch's own slot, so the write-back of the pipeline cannot overwrite it.
+At a restart every notch is seeded from the plan in ``CTRL.plan``, with x1 = y1 = 0, before it processes post-CIC sample 0. A change of ``CTRL.plan`` that applies at sample *S* while ``enable`` is set seeds the notches again in round *r*\ :sub:`0` = ⌊(*S* − *R*)/8⌋ + 3: notch *k* processes post-CIC sample *r*\ :sub:`0` − *k* with the new seed and cleared x1 and y1. Each change is seeded in its own round. Two changes that name the same round seed the later plan. A restart before a change's round cancels that seeding, because the restart seeds from ``CTRL.plan``. Where *r*\ :sub:`0` − *k* is below 0, notch *k* holds the new seed from post-CIC sample 0. The seed enters through a multiplexer ahead of the first pipeline stage, in the notch's own slot, so the write-back of the pipeline cannot overwrite it.
 
 A plan with fewer than eight spurs clears the valid bit of its unused words. Those notches then pass samples unchanged, which keeps a notch with ω = 0 from cutting the wanted signal at DC.
 
@@ -211,7 +211,7 @@ The pipeline has six registers: input, square, window sum, logarithm, scaled err
 Slow AGC
 ~~~~~~~~
 
-The slow loop measures I² + Q² of the engine's output, before the digital gain, over windows of 2\ :sup:`W` outputs (W = ``AGC_SLOW.window``, 0 to 8) counted from the first output after a restart, and steps the same accumulator A. When a fast and a slow step land in the same cycle, ``AGC_CTRL.order`` sets which is applied first (0: fast first), each with its own clamp.
+The slow loop measures I² + Q² of the engine's output, before the digital gain, over windows of 2\ :sup:`W` outputs (W = ``AGC_SLOW.window``, 0 to 8) counted from the first output after a restart, and steps the same accumulator A. When a fast and a slow step land in the same cycle, ``AGC_CTRL.order`` sets which is applied first (0: fast first), each with its own clamp. A slow step reaches ``vga_gain`` 4 ``clk_core`` edges after the edge that raises ``bb_valid`` with the window's last output.
 
 Digital gain
 ~~~~~~~~~~~~
@@ -259,7 +259,7 @@ All seven SRAMs are 1RW+1R macros of the installed kit, clocked by ``clk_core`` 
      - host writes and reads
      - notch seeding
 
-The macros register their inputs on the rising edge and drive read data after the falling edge, so an engine read has half a cycle to its capture register. Host reads on port 0 get two cycles, because their capture registers stand far from the macros: port 0 is clocked through a clock gate of its own only at the edges that select it, and the capture register loads two edges after the read edge (see :doc:`interface`). Their Liberty is typical only, so read paths are timed with a 10% derate and figures that rest on it are estimates. In scan mode both chip selects are held inactive. The registers that drive macro inputs take the core reset synchronously, in both assertion and release, so an asynchronous reset arriving near a clock edge cannot change an address inside the macro's setup window while a write is latched.
+The macros register their inputs on the rising edge and drive read data after the falling edge, so an engine read has half a cycle to its capture register. Host reads on port 0 get two cycles, because their capture registers stand far from the macros: port 0 is clocked through a clock gate of its own only at the edges that select it, and the capture register loads two edges after the read edge (see :doc:`interface`). Their Liberty is typical only, so read paths are timed with a 10% derate and figures that rest on it are estimates. In scan mode both chip selects are held inactive. The registers that drive macro inputs take the core reset synchronously, in both assertion and release, and so does every register that feeds their enables or data, such as the host request, the control word, the seeding state and the stage valids. An asynchronous reset arriving near a clock edge therefore cannot change an address or a write inside the macro's setup window, and a core reset decides only whether the access in flight takes place.
 
 Clocks, resets and modes
 ------------------------
@@ -350,7 +350,7 @@ One deliberate skew is built in. The product registers of the output stage are c
 Core reset
 ~~~~~~~~~~
 
-``rst_core_n`` is asserted asynchronously and released through a two-stage synchronizer on ``clk_core``, bypassed when ``scan_mode`` is high. A second two-stage synchronizer, with no asynchronous clear, gives the synchronous reset of the registers that drive SRAM inputs. A core reset alone clears the core domain: ``enable`` and every loop stop, ``bb_valid`` goes low, ``vga_gain`` returns to 64 and every register returns to its reset value. The memories keep their contents. The ``hclk`` side sees the core reset through a synchronizer, aborts a transfer in flight and answers every transfer with ERROR until the core is out of reset. A transfer answered ERROR during a core reset may still have taken effect.
+``rst_core_n`` is asserted asynchronously and released through a two-stage synchronizer on ``clk_core``, bypassed when ``scan_mode`` is high. A second two-stage synchronizer, with no asynchronous clear, gives the synchronous reset of the registers that drive SRAM inputs and of every register in their enable and data cones. A core reset alone clears the core domain: ``enable`` and every loop stop, ``bb_valid`` goes low, ``vga_gain`` returns to 64 and every register returns to its reset value. The memories keep their contents. The ``hclk`` side sees the core reset through a synchronizer, aborts a transfer in flight and answers every transfer with ERROR until the core is out of reset. A transfer answered ERROR during a core reset may still have taken effect.
 
 ``rst_core_n`` must stay low for at least 100 ns (8 ``clk_core`` and 4 ``hclk`` cycles). The ``hclk`` side needs 3 ``hclk`` cycles to see the reset through its synchronizer, the SRAM input registers need 3 ``clk_core`` cycles to be cleared through theirs, and the handshake needs the core side's acknowledge cleared while the ``hclk`` side watches.
 

@@ -62,6 +62,9 @@ check-macro_inputs-bad: | $(CHECKS_OUT)
 	python3 scripts/make_bad_netlist.py async_flop $(CHECK_NETLIST) $(CHECKS_OUT)/macro_inputs_bad.v
 	CHECK_NETLIST=$(CHECKS_OUT)/macro_inputs_bad.v $(EXPECT_FAIL) "asynchronous set or clear drive SRAM inputs" \
 	    $(CHECK_RUN) MACRO_INPUTS 300 $(CHECKS_OUT)/macro_inputs_bad.log $(CHECK_OPENROAD) scripts/check_macro_inputs.tcl
+	python3 scripts/make_bad_netlist.py async_cone $(CHECK_NETLIST) $(CHECKS_OUT)/macro_inputs_cone_bad.v
+	CHECK_NETLIST=$(CHECKS_OUT)/macro_inputs_cone_bad.v $(EXPECT_FAIL) "lie in the enable or data cones" \
+	    $(CHECK_RUN) MACRO_INPUTS 300 $(CHECKS_OUT)/macro_inputs_cone_bad.log $(CHECK_OPENROAD) scripts/check_macro_inputs.tcl
 
 # banned and delay cells, on the netlist and on the placed and routed databases
 check-banned_cells: | $(CHECKS_OUT)

@@ -79,6 +79,7 @@ class Chain:
             self.collect()
             self.landing = []
             self.vga = VgaAccumulator(self.registers.values[AGC_CTRL] & 0x7F)
+            # the new bank seeds from the new plan, so seedings still pending are dropped
             self.run = Run(self.registers, new, self.time)
             return
 

@@ -20,6 +20,7 @@ NOTCH_TRACK = 1 << 3
 FAST_AGC = 1 << 4
 SLOW_AGC = 1 << 5
 DGAIN_LOOP = 1 << 6
+UNTIMED = 1 << 31
 IF_CARRIER = 21.4e6
 
 IDENTITY = [(1, [1], 0)] * 3
@@ -59,6 +60,7 @@ class Case:
         self.registers = Registers()
         self.writes = []
         self.events = []
+        self.untimed = []
         self.samples = []
         self.vga = False
 
@@ -89,7 +91,8 @@ class Case:
         lines.append("FFFFFFFF FFFFFFFF FFFFFFFF")
         self.emit("setup", lines)
 
-        lines = ["%08X %08X" % event for event in self.events]
+        lines = ["%08X %08X" % (index | (UNTIMED if index in self.untimed else 0), value)
+                 for index, value in self.events]
         lines.append("FFFFFFFF FFFFFFFF")
         self.emit("events", lines)
 
@@ -203,6 +206,36 @@ def plan_change():
     return case
 
 
+def plan_pairs():
+    case = Case("plan_pairs")
+    case.write(NCO_FREQ, nco_word(IF_CARRIER), "NCO_FREQ")
+    case.profile(0, IDENTITY)
+    for number in range(6):
+        case.plan(number, [seed_word(table_center(-270 + 72 * notch + 11 * number), 2 + (notch + number) % 3)
+                           for notch in range(8)])
+    tones = [(table_center(-120), 600, 0.0), (table_center(75), 900, 0.9)]
+    case.samples = if_samples(12000, IF_CARRIER, tones, noise=1.0, seed=23)
+
+    # one pair every 2000 samples, each change given as (index, plan, untimed)
+    pairs = [((2005, 1, True), (2008, 2, False)),
+             ((4000, 3, False), (4019, 4, True)),
+             ((6003, 5, True), (6027, 0, False)),
+             ((8000, 1, False), (8001, 2, True)),
+             ((10003, 3, True), (10006, 4, False))]
+    case.events = [(0, ctrl(flags=NOTCH_ON))]
+    for first, second in pairs:
+        for index, plan, untimed in (first, second):
+            case.events.append((index, ctrl(plan=plan, flags=NOTCH_ON)))
+            if untimed:
+                case.untimed.append(index)
+
+        # an untimed write may land one sample late, which must leave its round and its order unchanged
+        host, timed = (first, second) if first[2] else (second, first)
+        assert host[0] // 8 == (host[0] + 1) // 8
+        assert (host[0] + 1 < timed[0]) if first[2] else (host[0] >= timed[0])
+    return case
+
+
 def valid_bits():
     case = Case("valid_bits")
     case.write(NCO_FREQ, nco_word(IF_CARRIER), "NCO_FREQ")
@@ -270,7 +303,7 @@ def loops():
     return case
 
 
-CASES = [workload, latency, agc_fast, asym, plan_change, valid_bits, profile_change, saturation, loops]
+CASES = [workload, latency, agc_fast, asym, plan_change, plan_pairs, valid_bits, profile_change, saturation, loops]
 
 
 def main():

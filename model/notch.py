@@ -52,21 +52,20 @@ class NotchBank:
         self.step = step
         self.round = 0
         self.stage = [None] * SECTIONS
-        self.reseed_words = None
-        self.reseed_round = None
+        self.reseeds = []
         self.saturated = False
 
     def replan(self, words, round_index):
-        self.reseed_words = words
-        self.reseed_round = round_index
+        self.reseeds.append((round_index, words))
 
     def process(self, entry):
         """Run one round with entry as notch 0's input; return notch 7's output or None."""
-        if self.round == self.reseed_round:
-            for notch, word in zip(self.notches, self.reseed_words):
+        # of two changes naming this round, the later plan seeds
+        due = [words for round_index, words in self.reseeds if round_index == self.round]
+        if due:
+            for notch, word in zip(self.notches, due[-1]):
                 notch.seed(word)
-            self.reseed_words = None
-            self.reseed_round = None
+            self.reseeds = [pending for pending in self.reseeds if pending[0] != self.round]
 
         inputs = [entry] + self.stage[:-1]
         outputs = []

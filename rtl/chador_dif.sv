@@ -42,7 +42,8 @@ module chador_dif #(
     .rst_out_n (rst_n)
   );
 
-  // synchronous in both edges, for the registers that drive SRAM inputs
+  // synchronous in both edges, for the registers that drive SRAM inputs and those that feed their enables
+  // and data
   sync_bit u_sram_reset (
     .clk (clk_core),
     .d   (rst_core_n),
@@ -178,6 +179,7 @@ module chador_dif #(
   core_regs u_regs (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .sram_rst_n        (sram_rst_n),
     .host_valid        (host_valid),
     .host_write        (host_write),
     .host_address      (host_address),

@@ -1,6 +1,7 @@
 module core_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         sram_rst_n,
   input  logic         host_valid,
   input  logic         host_write,
   input  logic [15:0]  host_address,
@@ -268,16 +269,25 @@ module core_regs (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      relative_count <= 32'd0;
-      run_stamp <= 32'd0;
-      plan_round <= 29'd0;
+  // Restart, plan change, the control word and the memory requests reach the enables of SRAM input
+  // registers, so they take the synchronous reset. An asynchronous clear could change those enables between
+  // clock edges.
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       restart <= 1'b0;
       plan_change <= 1'b0;
     end else begin
       restart <= restart_next;
       plan_change <= plan_change_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relative_count <= 32'd0;
+      run_stamp <= 32'd0;
+      plan_round <= 29'd0;
+    end else begin
       if (restart_next) begin
         relative_count <= 32'd0;
         run_stamp <= next_count;
@@ -295,18 +305,22 @@ module core_regs (
   logic [31:0] event_time;
   logic        event_armed;
 
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
+      control <= '0;
+    end else if (apply) begin
+      control <= applied_control;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      control <= '0;
       event_control <= '0;
       event_time <= 32'd0;
       event_armed <= 1'b0;
       event_due <= 1'b0;
     end else begin
       event_due <= event_armed && sample_count + 32'd2 == event_time;
-      if (apply) begin
-        control <= applied_control;
-      end
       if (event_due) begin
         event_armed <= 1'b0;
       end
@@ -495,8 +509,8 @@ module core_regs (
   end
 
   // host response
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       spur_request <= 1'b0;
       coef_request <= 1'b0;
     end else begin

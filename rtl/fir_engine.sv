@@ -70,8 +70,9 @@ module fir_engine #(
 
   // Read data are captured two cycles after the macro samples the read, because the capture registers sit
   // too far from the pins for one. The select is high for that one edge only, and a write skips the capture.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The handshake takes the synchronous reset, since it reaches the port registers' selects.
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       host_latch <= 1'b0;
       host_wait <= 1'b0;
       host_capture <= 1'b0;

@@ -57,8 +57,9 @@ module fir_pair (
   assign window_start = write_sample & (phase == phase_last) & (input_count >= window_last);
   assign hold_start = write_sample & (phase == phase_half) & hold_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // synchronous reset, since the phase, the fill count and the valid reach the bank registers' enables
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       phase <= '0;
       input_count <= '0;
     end else if (clear) begin
@@ -302,8 +303,8 @@ module fir_pair (
     out_q <= release_a ? lane_a_q : hold_q;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       out_valid <= 1'b0;
       out_sat <= 1'b0;
     end else begin

@@ -34,7 +34,7 @@ module notch_bank (
 
   assign flush = restart || !run;
   assign sample_accept = iq_valid && run && !restart;
-  assign unused_round_bits = ^plan_round[28:4];
+  assign unused_round_bits = ^plan_round[28:3];
 
   // section schedule
   logic [2:0] notch_select;
@@ -96,7 +96,7 @@ module notch_bank (
     .sample_accept   (sample_accept),
     .plan            (plan),
     .plan_change     (plan_change),
-    .plan_round      (plan_round[3:0]),
+    .plan_round      (plan_round[2:0]),
     .spur_request    (spur_request),
     .spur_write      (spur_write),
     .spur_address    (spur_address),
@@ -175,6 +175,7 @@ module notch_bank (
   notch_datapath u_datapath (
     .clk              (clk),
     .rst_n            (rst_n),
+    .sram_rst_n       (sram_rst_n),
     .flush            (flush),
     .notch_on         (notch_on),
     .notch_track      (notch_track),

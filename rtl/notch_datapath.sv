@@ -1,6 +1,7 @@
 module notch_datapath (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sram_rst_n,
   input  logic        flush,
   input  logic        notch_on,
   input  logic        notch_track,
@@ -320,8 +321,9 @@ module notch_datapath (
   assign notch_sat = stage5_clipped;
 
   // bank output from notch 7
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // synchronous reset, since these feed the history banks' input registers
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       notch_valid <= 1'b0;
       notch_i <= 16'd0;
       notch_q <= 16'd0;

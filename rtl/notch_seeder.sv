@@ -8,7 +8,7 @@ module notch_seeder (
   input  logic        sample_accept,
   input  logic [4:0]  plan,
   input  logic        plan_change,
-  input  logic [3:0]  plan_round,
+  input  logic [2:0]  plan_round,
   input  logic        spur_request,
   input  logic        spur_write,
   input  logic [7:0]  spur_address,
@@ -32,54 +32,63 @@ module notch_seeder (
 );
 
   // rounds since the restart
-  logic [3:0] round_index;
+  logic [2:0] round_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      round_index <= 4'd0;
+      round_index <= 3'd0;
     end else if (restart) begin
-      round_index <= 4'd0;
+      round_index <= 3'd0;
     end else if (sample_accept) begin
-      round_index <= round_index + 4'd1;
+      round_index <= round_index + 3'd1;
     end
   end
 
-  // pending plan change
+  // pending plan changes, one slot per round
+  logic [7:0] pending_slot;
+  logic [4:0] pending_plan [8];
   logic       pending;
-  logic [4:0] pending_plan;
-  logic [3:0] pending_round;
+  logic [2:0] due_slot;
   logic       reseed_due;
 
-  // Only the low bits of the round are kept: a plan change names a round
-  // three or four rounds ahead, far inside sixteen. The reads start with the
-  // sample of the round before, because notch 7 takes its seed first, four
-  // cycles before the sample of the seeding round arrives.
-  assign reseed_due = pending && sample_accept && pending_round == round_index + 4'd1;
+  // A change names a round up to six rounds ahead of this count and waits until the round before it, so
+  // the low three bits of the round pick a slot that no other pending change holds. A later change for the
+  // same round replaces the plan in its slot. The reads start with the sample of the round before, because
+  // notch 7 takes its seed first, four cycles before the sample of the seeding round arrives.
+  assign pending = |pending_slot;
+  assign due_slot = round_index + 3'd1;
+  assign reseed_due = pending_slot[due_slot] && sample_accept;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending <= 1'b0;
+  // synchronous reset, since the seeding and host-access state reaches the port registers' enables
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
+      pending_slot <= 8'd0;
     end else if (flush) begin
-      pending <= 1'b0;
-    end else if (plan_change) begin
-      pending <= 1'b1;
-    end else if (reseed_due) begin
-      pending <= 1'b0;
+      pending_slot <= 8'd0;
+    end else begin
+      for (int slot = 0; slot < 8; slot++) begin
+        if (plan_change && plan_round == 3'(slot)) begin
+          pending_slot[slot] <= 1'b1;
+        end else if (reseed_due && due_slot == 3'(slot)) begin
+          pending_slot[slot] <= 1'b0;
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (plan_change) begin
-      pending_plan <= plan;
-      pending_round <= plan_round;
+    for (int slot = 0; slot < 8; slot++) begin
+      if (plan_change && plan_round == 3'(slot)) begin
+        pending_plan[slot] <= plan;
+      end
     end
   end
 
   logic       reseed_start;
   logic [4:0] reseed_plan;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       reseed_start <= 1'b0;
     end else begin
       reseed_start <= reseed_due;
@@ -88,7 +97,7 @@ module notch_seeder (
 
   always_ff @(posedge clk) begin
     if (reseed_due) begin
-      reseed_plan <= pending_plan;
+      reseed_plan <= pending_plan[due_slot];
     end
   end
 
@@ -114,8 +123,8 @@ module notch_seeder (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       burst_active <= 1'b0;
       burst_reseed <= 1'b0;
     end else begin
@@ -203,8 +212,8 @@ module notch_seeder (
   // Phase 1 selects the macro, 2 waits with the select low, 3 enables the capture and 4 is done. The read
   // data get two cycles to the capture register, which sits too far from the pins for one. A write skips
   // phase 3.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sram_rst_n) begin
       host_phase <= 3'd0;
     end else if (host_launch) begin
       host_phase <= 3'd1;

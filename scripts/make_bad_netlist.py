@@ -56,6 +56,22 @@ def async_flop(source, target):
     return done
 
 
+# The spur table's request register gets an asynchronous clear. It feeds the load enable of the port-0
+# registers, not a macro pin, so only the cone walk finds it.
+def async_cone(source, target):
+    done = None
+    with open(target, "w") as out:
+        for master, name, lines in read_blocks(source):
+            match = re.match(r"sky130_fd_sc_hd__s?dfxtp_(\d)$", master or "")
+            if not done and match and name.startswith("\\u_regs.spur_request"):
+                kind = "sdfrtp" if master.startswith("sky130_fd_sc_hd__s") else "dfrtp"
+                lines[0] = lines[0].replace(master, "sky130_fd_sc_hd__%s_%s" % (kind, match.group(1)))
+                lines.insert(1, "    .RESET_B(rst_core_n),\n")
+                done = name
+            out.writelines(lines)
+    return done
+
+
 def swap_buffer(source, target, replacement):
     done = None
     with open(target, "w") as out:
@@ -105,7 +121,7 @@ def closed_gate(source, target):
     return done
 
 
-FAULTS = {"async_flop": async_flop, "banned_cell": banned_cell, "delay_cell": delay_cell, "cut_chain": cut_chain,
+FAULTS = {"async_flop": async_flop, "async_cone": async_cone, "banned_cell": banned_cell, "delay_cell": delay_cell, "cut_chain": cut_chain,
           "closed_gate": closed_gate}
 
 if len(sys.argv) != 4 or sys.argv[1] not in FAULTS:

@@ -7,13 +7,16 @@ module chador_dif_tb;
   localparam int LOAD_SLACK = 8;
   localparam int STOP_SLACK = 4;
   localparam int VGA_LATENCY = 6;
+  localparam int CLOSE_SPAN = 2000;
 
   // options
   string test_name = "";
+  string test_list[$];
   int seed = 1;
   real core_period_ns = 12.5;
   real host_period_ns = 25.0;
   real host_phase_ns = 0.0;
+  real host_shift_ns = 0.0;
 
   // pins
   logic        clk_core = 0;
@@ -885,6 +888,190 @@ module chador_dif_tb;
     fail($sformatf("write to %04h still refused long after the reset", address));
   endtask
 
+  // An untimed write is aimed through the delay of a CTRL write from its
+  // hclk edge, measured on restarts through RUN_STAMP, because no pin shows
+  // where a change of plan applies and the bench may not look inside the
+  // design. The delay holds while hclk stays locked and the bus is idle.
+  int ctrl_delay = -1;
+
+  function automatic bit has_untimed_write();
+    foreach (case_event_index[index]) if ((case_event_index[index] & EVENT_UNTIMED) != 0) return 1;
+    return 0;
+  endfunction
+
+  function automatic real core_phase();
+    real offset;
+    offset = $realtime - core_period_ns / 2.0;
+    return offset - core_period_ns * $floor(offset / core_period_ns);
+  endfunction
+
+  // hclk rises a quarter of a core period after clk_core from here on
+  task automatic lock_host_clock();
+    real shift;
+    host_period_ns = 2.0 * core_period_ns;
+    repeat (2) @(posedge hclk);
+    shift = core_period_ns / 4.0 - core_phase();
+    host_shift_ns = shift < 0.0 ? shift + core_period_ns : shift;
+    repeat (3) @(posedge hclk);
+    shift = core_phase() - core_period_ns / 4.0;
+    if (shift > 0.002 || shift < -0.002) begin
+      fail($sformatf("hclk rises %0.3f ns after clk_core, not %0.3f ns", core_phase(), core_period_ns / 4.0));
+    end
+  endtask
+
+  // a restart by an untimed write, with the data path stopped
+  task automatic measure_ctrl_delay(input int value, output int delay);
+    logic [31:0] unused;
+    logic [31:0] stamp;
+    int response;
+    longint issue;
+    host.next_cycle();
+    issue = current_sample();
+    host.transfer(1, ADDRESS_CTRL, value, unused, response, 3'd2, 1);
+    if (response != RESPONSE_OKAY) fail($sformatf("untimed start %08h answered %0d", value, response));
+    applied_ctrl = value;
+    host_read(ADDRESS_RUN_STAMP, stamp);
+    delay = int'(longint'(stamp) - issue);
+    stop_datapath();
+  endtask
+
+  task automatic calibrate_ctrl_delay(input string name);
+    int delay;
+    lock_host_clock();
+    measure_ctrl_delay(case_event_value[0], ctrl_delay);
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      measure_ctrl_delay(case_event_value[0], delay);
+      if (delay != ctrl_delay) begin
+        fail($sformatf("case %s: CTRL write delay %0d samples, first measured as %0d", name, delay, ctrl_delay));
+      end
+    end
+    if (ctrl_delay < 1 || ctrl_delay > 40) begin
+      fail($sformatf("case %s: CTRL write delay of %0d samples", name, ctrl_delay));
+    end
+    $display("case %s: hclk locked, a CTRL write applies %0d samples after its hclk edge", name, ctrl_delay);
+  endtask
+
+  task automatic recheck_ctrl_delay(input string name);
+    int delay;
+    measure_ctrl_delay(case_event_value[0], delay);
+    $display("case %s: after the run a CTRL write applies %0d samples after its hclk edge", name, delay);
+    if (delay != ctrl_delay) begin
+      fail($sformatf("case %s: CTRL write delay %0d samples after the run, %0d before it, so the writes were misaimed",
+                     name, delay, ctrl_delay));
+    end
+  endtask
+
+  // hclk edges are two samples apart, so the write lands on the sample given or the next
+  task automatic aimed_ctrl_write(input longint sample, input int value, output longint landing);
+    logic [31:0] unused;
+    int response;
+    wait_sample(sample - ctrl_delay - 4);
+    do host.next_cycle(); while (current_sample() + ctrl_delay < sample);
+    landing = current_sample() + ctrl_delay;
+    host.transfer(1, ADDRESS_CTRL, value, unused, response, 3'd2, 1);
+    if (response != RESPONSE_OKAY) fail($sformatf("untimed write of %08h answered %0d", value, response));
+  endtask
+
+  function automatic longint seed_round(input longint sample);
+    return (sample - run_start) / 8 + 3;
+  endfunction
+
+  // a staged change and an untimed write close together
+  task automatic close_changes(input string name, input longint base, input int first);
+    bit host_first;
+    int host_index;
+    int timed_index;
+    longint host_sample;
+    longint timed_sample;
+    longint landing;
+    longint deadline;
+    int last_value;
+    logic [31:0] status;
+    logic [31:0] data;
+
+    host_first = (case_event_index[first] & EVENT_UNTIMED) != 0;
+    host_index = host_first ? first : first + 1;
+    timed_index = host_first ? first + 1 : first;
+    if ((case_event_index[host_index] & EVENT_UNTIMED) == 0 ||
+        (case_event_index[timed_index] & EVENT_UNTIMED) != 0) begin
+      fail($sformatf("case %s: changes %0d and %0d are close but not one staged and one untimed", name, first,
+                     first + 1));
+      return;
+    end
+    host_sample = base + (case_event_index[host_index] & ~EVENT_UNTIMED);
+    timed_sample = base + case_event_index[timed_index];
+    last_value = host_first ? case_event_value[timed_index] : case_event_value[host_index];
+
+    // staged change
+    deadline = host_sample - ctrl_delay < timed_sample ? host_sample - ctrl_delay : timed_sample;
+    if (current_sample() + 60 > deadline) begin
+      fail($sformatf("case %s: no time left to arm the change at sample %0d", name, timed_sample));
+    end
+    host_write(ADDRESS_EVENT_TIME, 32'(timed_sample));
+    host_write(ADDRESS_EVENT_CTRL, case_event_value[timed_index]);
+    host_read(ADDRESS_STATUS, status);
+    if ((status & (STATUS_EVENT_PENDING | STATUS_EVENT_DONE)) != STATUS_EVENT_PENDING) begin
+      fail($sformatf("STATUS %08h after arming the change at sample %0d", status, timed_sample));
+    end
+
+    // untimed write
+    aimed_ctrl_write(host_sample, case_event_value[host_index], landing);
+    if (landing > host_sample + 1 || seed_round(landing) != seed_round(host_sample)) begin
+      fail($sformatf("case %s: the write aimed at sample %0d (round %0d) lands at %0d (round %0d)", name,
+                     host_sample - base, seed_round(host_sample), landing - base, seed_round(landing)));
+    end
+    if (host_first ? landing >= timed_sample : landing < timed_sample) begin
+      fail($sformatf("case %s: the write aimed at sample %0d lands at %0d, on the wrong side of the change at %0d",
+                     name, host_sample - base, landing - base, timed_sample - base));
+    end
+    if (host_first) begin
+      schedule_change(landing, case_event_value[host_index]);
+      schedule_change(timed_sample, case_event_value[timed_index]);
+    end else begin
+      schedule_change(timed_sample, case_event_value[timed_index]);
+      schedule_change(landing, case_event_value[host_index]);
+    end
+
+    // which applied last
+    wait_sample((landing > timed_sample ? landing : timed_sample) + 2);
+    host_read(ADDRESS_STATUS, status);
+    if ((status & (STATUS_EVENT_PENDING | STATUS_EVENT_DONE)) != STATUS_EVENT_DONE) begin
+      fail($sformatf("STATUS %08h after the change at sample %0d", status, timed_sample));
+    end
+    host_read(ADDRESS_CTRL, data);
+    if (data !== (last_value & CTRL_MASK)) begin
+      fail($sformatf("case %s: CTRL reads %08h after the staged change at %0d and the write at %0d, expected %08h",
+                     name, data, timed_sample - base, landing - base, last_value & CTRL_MASK));
+    end
+    host_write(ADDRESS_STATUS, STATUS_EVENT_DONE);
+    $display("case %s: plan %0d staged at %0d (round %0d), plan %0d written to land at %0d (round %0d), plan %0d last",
+             name, ctrl_plan(case_event_value[timed_index]), timed_sample - base, seed_round(timed_sample),
+             ctrl_plan(case_event_value[host_index]), landing - base, seed_round(landing), ctrl_plan(data));
+  endtask
+
+  // two changes less than CLOSE_SPAN apart, one of them untimed, are made together
+  task automatic case_changes(input string name, input longint base);
+    int index;
+    index = 0;
+    while (index < case_event_index.size()) begin
+      int untimed;
+      untimed = case_event_index[index] & EVENT_UNTIMED;
+      if (index + 1 < case_event_index.size() && ((untimed | case_event_index[index + 1]) & EVENT_UNTIMED) != 0 &&
+          (case_event_index[index + 1] & ~EVENT_UNTIMED) - (case_event_index[index] & ~EVENT_UNTIMED) <
+          CLOSE_SPAN) begin
+        close_changes(name, base, index);
+        index += 2;
+      end else if (untimed != 0) begin
+        fail($sformatf("case %s: the untimed write at %0d has no staged change beside it", name,
+                       case_event_index[index] & ~EVENT_UNTIMED));
+        index++;
+      end else begin
+        timed_change(base + case_event_index[index], case_event_value[index]);
+        index++;
+      end
+    end
+  endtask
+
   // Runs a case from its files: setup, timed changes, every output compared
   // in order, and the VGA word after each window where the case gives it.
   int case_spread = 0;
@@ -900,6 +1087,7 @@ module chador_dif_tb;
     if (case_output.size() == 0) fail($sformatf("case %s has no outputs", name));
     if (!memory_first) stop_datapath();
     case_setup(memory_first);
+    if (has_untimed_write()) calibrate_ctrl_delay(name);
 
     base = current_sample() + 200;
     stream_sample = case_adc;
@@ -919,7 +1107,7 @@ module chador_dif_tb;
       end
     end
 
-    foreach (case_event_index[index]) timed_change(base + case_event_index[index], case_event_value[index]);
+    case_changes(name, base);
 
     last_edge = base + case_adc.size() + 3 + 60000;
     wait_outputs(last_edge);
@@ -933,6 +1121,7 @@ module chador_dif_tb;
     case_spread = check_segments();
     $display("case %s: %0d outputs listed, %0d dropped at restarts and stops, %0d compared, %0d mismatches", name,
              case_output.size(), case_output.size() - expected_output.size(), expected_output.size(), mismatch_count);
+    if (has_untimed_write()) recheck_ctrl_delay(name);
   endtask
 
   // the bench's own profile 1 and input
@@ -2173,56 +2362,63 @@ module chador_dif_tb;
   endtask
 
   // One process for each test keeps the simulator's code for each small
-  // enough to compile in reasonable time.
+  // enough to compile in reasonable time. A run may name several tests,
+  // separated by commas, which follow one another from a core reset each.
   bit test_started = 0;
   bit test_finished = 0;
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "workload") begin
       test_workload();
       test_finished = 1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "latency") begin
       test_latency();
       test_finished = 1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "agc") begin
       test_agc();
       test_finished = 1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "host") begin
       test_host();
       test_finished = 1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
     if (test_name == "resets") begin
       test_resets();
       test_finished = 1;
     end
+    wait (!test_started);
   end
 
-  initial begin
+  initial forever begin
     wait (test_started);
-    if (test_name inside {"plan_change", "valid_bits", "profile_change", "saturation", "loops"}) begin
+    if (test_name inside {"plan_change", "plan_pairs", "valid_bits", "profile_change", "saturation", "loops"}) begin
       test_case(test_name);
       test_finished = 1;
     end
+    wait (!test_started);
   end
 
   // watchdog
@@ -2245,25 +2441,51 @@ module chador_dif_tb;
     $display("test %s, seed %0d, clk_core %0.4f ns, hclk %0.4f ns from %0.3f ns", test_name, seed, core_period_ns,
              host_period_ns, host_phase_ns);
 
+    begin
+      int from;
+      from = 0;
+      for (int index = 0; index <= test_name.len(); index++) begin
+        if (index == test_name.len() || test_name[index] == ",") begin
+          test_list.push_back(test_name.substr(from, index - 1));
+          from = index + 1;
+        end
+      end
+    end
+
     clk_core = 0;
     hclk = 0;
     fork
       forever #(core_period_ns / 2.0) clk_core = ~clk_core;
       begin
         #(host_phase_ns);
-        forever #(host_period_ns / 2.0) hclk = ~hclk;
+        forever begin
+          real shift;
+          shift = host_shift_ns;
+          host_shift_ns = 0.0;
+          #(host_period_ns / 2.0 + shift);
+          hclk = ~hclk;
+        end
       end
     join_none
 
     bring_up();
-    case (test_name)
-      "workload", "latency", "agc", "host", "resets", "plan_change", "valid_bits", "profile_change", "saturation",
-      "loops": begin
-        test_started = 1;
-        wait (test_finished);
+    foreach (test_list[index]) begin
+      test_name = test_list[index];
+      if (!(test_name inside {"workload", "latency", "agc", "host", "resets", "plan_change", "plan_pairs", "valid_bits",
+                              "profile_change", "saturation", "loops"})) begin
+        fail($sformatf("unknown test '%s'", test_name));
+        break;
       end
-      default: fail($sformatf("unknown test '%s'", test_name));
-    endcase
+      if (index > 0) begin
+        core_reset_pulse(100.0);
+        shadow_reset_registers();
+        wait_core_ready();
+      end
+      test_finished = 0;
+      test_started = 1;
+      wait (test_finished);
+      test_started = 0;
+    end
     wait_core_cycles(20);
 
     error_count += host.error_count;

@@ -38,6 +38,9 @@ package chador_dif_tb_pkg;
   localparam int CTRL_DGAIN_LOOP = 32'h0000_0040;
   localparam int CTRL_MASK = 32'h001F_037F;
 
+  // event index of an untimed write in a case file
+  localparam int EVENT_UNTIMED = 32'h8000_0000;
+
   // STATUS fields
   localparam int STATUS_REFUSED = 32'h0000_0010;
   localparam int STATUS_EVENT_DONE = 32'h0000_0020;
