@@ -214,14 +214,18 @@ def plan_pairs():
         case.plan(number, [seed_word(table_center(-270 + 72 * notch + 11 * number), 2 + (notch + number) % 3)
                            for notch in range(8)])
     tones = [(table_center(-120), 600, 0.0), (table_center(75), 900, 0.9)]
-    case.samples = if_samples(12000, IF_CARRIER, tones, noise=1.0, seed=23)
+    case.samples = if_samples(14000, IF_CARRIER, tones, noise=1.0, seed=23)
 
-    # one pair every 2000 samples, each change given as (index, plan, untimed)
-    pairs = [((2005, 1, True), (2008, 2, False)),
-             ((4000, 3, False), (4019, 4, True)),
-             ((6003, 5, True), (6027, 0, False)),
-             ((8000, 1, False), (8001, 2, True)),
-             ((10003, 3, True), (10006, 4, False))]
+    # One pair every 2000 samples, each change given as (index, plan, untimed), and a last change alone.
+    # A change whose notches are seeded again one round later leaves no trace in the outputs, because a
+    # notch with cleared state passes its first sample unchanged. The rounds of the other changes take every
+    # value modulo 8, so that each of the seeder's slots is seen, and the pair two rounds apart names
+    # rounds 5 and 7 modulo 8, which differ in one bit of the slot.
+    pairs = [((2027, 1, True), (2034, 2, False)),
+             ((4048, 3, False), (4067, 4, True)),
+             ((6019, 5, True), (6043, 0, False)),
+             ((8056, 1, False), (8057, 2, True)),
+             ((10059, 3, True), (10062, 4, False))]
     case.events = [(0, ctrl(flags=NOTCH_ON))]
     for first, second in pairs:
         for index, plan, untimed in (first, second):
@@ -233,6 +237,7 @@ def plan_pairs():
         host, timed = (first, second) if first[2] else (second, first)
         assert host[0] // 8 == (host[0] + 1) // 8
         assert (host[0] + 1 < timed[0]) if first[2] else (host[0] >= timed[0])
+    case.events.append((12072, ctrl(plan=5, flags=NOTCH_ON)))
     return case
 
 
