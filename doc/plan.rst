@@ -319,7 +319,7 @@ The trunk and branch nets above the leaves (nets driven by the clock port or a c
 
 - The rule goes on at the end of the global-route stage, after every repair. A repair move that buffers a net copies the net's rule onto the new net, and when the resizer takes such a move back its journal cannot undo the copy, so the session stops with ODB-0445 (release 1.0 dropped the rule for that reason).
 - Antenna repair runs with the rule taken off and put back right after it: with the rule on, its incremental global route stopped with GRT-0183, a heap underflow in maze routing (run 22).
-- The detailed router reads drawn wires back at the layer's default width, whatever rule they were drawn to. A later routing session then routes neighbours at the default spacing beside a double-width wire (35 met3 spacing violations in run 23) and can rewrite such a net without its double-width segments (seven open clock nets in run 23's ECO). Every routing session after the first, the antenna rounds and the ECO, therefore takes these nets' wires out and draws them again from their guides (``take_out_ndr_wires`` in ``flow/lib/clock_ndr.tcl``).
+- The detailed router reads drawn wires back at the layer's default width, whatever rule they were drawn to. A later routing session then routes neighbours at the default spacing beside a double-width wire (35 met3 spacing violations in run 23) and can rewrite such a net without its double-width segments (seven open clock nets in run 23's ECO). Every routing session after the first, the antenna rounds, the route repair and the ECO, therefore takes these nets' wires out and draws them again from their guides (``take_out_ndr_wires`` in ``flow/lib/clock_ndr.tcl``).
 
 The targets follow from the limits and the period.
 

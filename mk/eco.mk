@@ -88,15 +88,20 @@ $(ECO_OUT)/start/ss.spef: $(ECO_OUT)/start.key eco/extract.tcl $(ECO_EXTRACT_SCR
 
 # A round that stops on DRT-1231 names the pin's net in access_nets.txt and is started again, up to four
 # times, in a new session that routes that net afresh (eco/eco.tcl); any other error stops the rule.
-$(ECO_OUT)/6_final.odb: $(ECO_OUT)/start/ss.spef eco/eco.tcl $(ECO_SCRIPTS)
-	rm -f $(ECO_OUT)/access_nets.txt
+# 1: the round's folder, 2: the command that runs a script with the round's settings
+define eco_round
+	rm -f $(1)/access_nets.txt
 	for attempt in 1 2 3 4 5; do \
-	    listed=$$(cat $(ECO_OUT)/access_nets.txt 2>/dev/null | wc -l); \
-	    if $(ECO_RUN) eco/eco.tcl -log $(ECO_OUT)/logs/eco_$$attempt.log; then \
-	        cp $(ECO_OUT)/logs/eco_$$attempt.log $(ECO_OUT)/logs/eco.log; exit 0; fi; \
-	    test "$$(cat $(ECO_OUT)/access_nets.txt 2>/dev/null | wc -l)" -gt "$$listed" || exit 1; \
-	    echo "ECO attempt $$attempt stopped on DRT-1231: $$(tail -n 1 $(ECO_OUT)/access_nets.txt)"; \
+	    listed=$$(cat $(1)/access_nets.txt 2>/dev/null | wc -l); \
+	    if $(2) eco/eco.tcl -log $(1)/logs/eco_$$attempt.log; then \
+	        cp $(1)/logs/eco_$$attempt.log $(1)/logs/eco.log; exit 0; fi; \
+	    test "$$(cat $(1)/access_nets.txt 2>/dev/null | wc -l)" -gt "$$listed" || exit 1; \
+	    echo "ECO attempt $$attempt stopped on DRT-1231: $$(tail -n 1 $(1)/access_nets.txt)"; \
 	done; exit 1
+endef
+
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/start/ss.spef eco/eco.tcl $(ECO_SCRIPTS)
+	$(call eco_round,$(ECO_OUT),$(ECO_RUN))
 
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb $(LIB)/gds.py
 	$(PYTHON_EXE) $(LIB)/gds.py $(BLOCK) $(ECO_OUT)/6_final.def $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \

@@ -1,5 +1,5 @@
 source flow/lib/open.tcl
-load_stage $out/5_2_route.odb
+load_stage $out/5_3_route_repair.odb
 set ::clock_tree_built 1
 read_sdc $sdc_func
 set_propagated_clock [all_clocks]

@@ -1,0 +1,27 @@
+source eco/common.tcl
+source eco/fixes.tcl
+open_eco_database $::env(ECO_START)
+read_spef -corner ss $eco_out/start/ss.spef
+read_spef -corner ff $eco_out/start/ff.spef
+report_eco_timing "of the routed database, extracted"
+
+# misses that the round repairs
+set misses {}
+foreach kind {slew capacitance} {
+    set pins [limit_violators $kind]
+    puts "$kind violators: [llength $pins] [lrange $pins 0 9]"
+    dict set misses $kind [llength $pins]
+}
+foreach {corner side} {ss max ss min ff min} {
+    set failing 0
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        incr failing [llength [failing_slacks $clock $corner $side]]
+    }
+    puts "failing $side endpoints at $corner: $failing"
+    dict set misses "$corner $side" $failing
+}
+set total [tcl::mathop::+ {*}[dict values $misses]]
+set channel [open $eco_out/misses w]
+puts $channel $total
+close $channel
+puts "misses for the repair round: $total"
