@@ -105,8 +105,9 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_r
 
 # route repair
 # The routed database is extracted with the kit's rules and timed with its Liberty. When a pin is over its
-# slew or capacitance limit or an endpoint fails, the ECO's round (eco/eco.tcl) runs on it with the kit as
-# installed and reroutes only the nets it changes. Otherwise the database passes unchanged.
+# slew or capacitance limit, an endpoint fails or a net breaks the antenna ratio, the ECO's round
+# (eco/eco.tcl) runs on it with the kit as installed and reroutes only the nets it changes. Otherwise the
+# database passes unchanged.
 ROUTE_REPAIR_OUT := $(FLOW_OUT)/route_repair
 ROUTE_REPAIR_RUN = ECO_START=$(FLOW_OUT)/5_2_route.odb ECO_OUT=$(ROUTE_REPAIR_OUT) ECO_THREADS=8 \
     KIT_UPDATE_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib KIT_UPDATE_RCX=$(PDK_ROOT)/sky130A/libs.tech/openlane \

@@ -20,6 +20,8 @@ foreach {corner side} {ss max ss min ff min} {
     puts "failing $side endpoints at $corner: $failing"
     dict set misses "$corner $side" $failing
 }
+dict set misses antenna [check_antennas -report_file $eco_out/logs/antenna_start.rpt]
+puts "nets over the antenna ratio: [dict get $misses antenna]"
 set total [tcl::mathop::+ {*}[dict values $misses]]
 set channel [open $eco_out/misses w]
 puts $channel $total
