@@ -59,7 +59,7 @@ $(eval $(call stage_key,cts_trunk,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/
 $(eval $(call stage_key,cts,$(FLOW_OUT)/cts_trunk.key $(COMMON) $(LIB)/cts.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_sizing.tcl $(LIB)/clock_split.tcl $(BLOCK_DIR)/clock_tree.tcl))
 $(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/sram_inputs.tcl $(LIB)/sram_outputs.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_ndr.tcl $(BLOCK_DIR)/global_route.tcl))
 $(eval $(call stage_key,detail_route,$(FLOW_OUT)/global_route.key $(COMMON) $(LIB)/detail_route.tcl $(LIB)/clock_ndr.tcl))
-ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl eco/antenna.tcl eco/compare.tcl \
+ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair_start.tcl $(LIB)/route_repair.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl eco/antenna.tcl eco/compare.tcl \
     eco/extract.tcl $(LIB)/clock_ndr.tcl
 $(eval $(call stage_key,route_repair,$(FLOW_OUT)/detail_route.key $(COMMON) $(ROUTE_REPAIR_SCRIPTS)))
 $(eval $(call stage_key,final,$(FLOW_OUT)/route_repair.key $(COMMON) $(LIB)/final.tcl))
@@ -109,14 +109,15 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_r
 # (eco/eco.tcl) runs on it with the kit as installed and reroutes only the nets it changes. Otherwise the
 # database passes unchanged.
 ROUTE_REPAIR_OUT := $(FLOW_OUT)/route_repair
-ROUTE_REPAIR_RUN = ECO_START=$(FLOW_OUT)/5_2_route.odb ECO_OUT=$(ROUTE_REPAIR_OUT) ECO_THREADS=8 \
+ROUTE_REPAIR_RUN = ECO_START=$(ROUTE_REPAIR_OUT)/start.odb ECO_OUT=$(ROUTE_REPAIR_OUT) ECO_THREADS=8 \
     KIT_UPDATE_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib KIT_UPDATE_RCX=$(PDK_ROOT)/sky130A/libs.tech/openlane \
     KIT_UPDATE_CAP_SCALE=1.0 ECO_CHANGE_LIMIT_PCT=5 $(OPENROAD)
 
 $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/route_repair.key $(FLOW_OUT)/5_2_route.odb
 	rm -rf $(ROUTE_REPAIR_OUT)
 	mkdir -p $(ROUTE_REPAIR_OUT)/logs
-	ECO_EXTRACT_DB=$(FLOW_OUT)/5_2_route.odb ECO_EXTRACT_OUT=$(ROUTE_REPAIR_OUT)/start $(ROUTE_REPAIR_RUN) eco/extract.tcl \
+	ECO_OUT=$(ROUTE_REPAIR_OUT) $(OPENROAD) $(LIB)/route_repair_start.tcl -log $(ROUTE_REPAIR_OUT)/logs/start.log
+	ECO_EXTRACT_DB=$(ROUTE_REPAIR_OUT)/start.odb ECO_EXTRACT_OUT=$(ROUTE_REPAIR_OUT)/start $(ROUTE_REPAIR_RUN) eco/extract.tcl \
 	    -log $(ROUTE_REPAIR_OUT)/logs/extract.log
 	$(ROUTE_REPAIR_RUN) $(LIB)/route_repair.tcl -log $(ROUTE_REPAIR_OUT)/logs/misses.log
 	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" = 0 ]; then cp $(FLOW_OUT)/5_2_route.odb $@.tmp; fi

@@ -260,8 +260,8 @@ Each finding below is a concrete case worked through the plan against the requir
    * - V4
      - The ``route_repair`` stage was not part of the flow to GDS and lost hold and slew when it last ran (run 13).
      - minor
-     - Fixed. The stage, its extraction step and its scripts left the Makefile and the flow; the history keeps them.
-     - ``make -n gds`` lists no route_repair or extract stage.
+     - Fixed. That stage left the flow. The route repair between detailed routing and the final database is part of the flow to GDS: it extracts the routed database with the kit's rules, and only when a pin is over its slew or capacitance limit, an endpoint fails or a net breaks the antenna ratio does it run the ECO's round (``eco/eco.tcl``) with the kit as installed, which repairs hold as well as setup and reroutes only the nets it changes.
+     - ``make -n gds`` lists the ``5_3_route_repair`` stage ahead of ``final``; its log names what it found and what the round changed (runs/26-plan-slots-and-reset-cones.rst).
    * - V5
      - The README gave the synthesized-cell ceiling as 76,000 and the plan as 38,000, where the limits bound the synthesized netlist at 114,000 (1.5 times 76,000) and the plan was corrected to about 75,000 cells at ``LANES`` = 6 after the first synthesis.
      - minor

@@ -50,34 +50,6 @@ proc route_eco {drc_report} {
 # check_antennas but stand above 70% of their limit get diodes too. The decap and fill cells are taken out
 # first to leave sites free. The repair runs with the clock nets' rule off, and the router draws their
 # wires again with it on (flow/lib/clock_ndr.tcl says why).
-# diodes of nets still over the ratio
-# repair_antennas passes over a net that already has diodes (GRT-0243), and the detailed-route stage's
-# three rounds left three such nets on run 26's routes, two of them clock nets. Their diodes are taken out
-# ahead of the round, so that the repair sizes each net's diodes afresh.
-proc remove_violator_diodes {report} {
-    set block [ord::get_db_block]
-    set channel [open $report]
-    set names [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
-    close $channel
-    set removed 0
-    foreach {line name} $names {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            puts "net $name from $report is not in the database; its diodes stay"
-            continue
-        }
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
-                odb::dbInst_destroy $inst
-                incr removed
-            }
-        }
-    }
-    puts "diodes taken off [expr {[llength $names] / 2}] nets over the ratio: $removed"
-    return $removed
-}
-
 proc antenna_rounds {limit report drc_report} {
     global decap_cells fill_cells antenna_margin route_iterations
     set round 0
@@ -85,7 +57,6 @@ proc antenna_rounds {limit report drc_report} {
         incr round
         puts "antenna repair round $round"
         remove_fill
-        remove_violator_diodes $report
         repair_antennas_with_ndr_off -ratio_margin $antenna_margin
         take_out_ndr_wires
         filler_placement [concat $decap_cells $fill_cells]
