@@ -4,16 +4,19 @@ set repair_out $::env(ECO_OUT)
 
 # nets still over the antenna ratio
 # repair_antennas passes over a net that already has diodes (GRT-0243), and the detailed-route stage's
-# three rounds left three such nets on run 26's routes, two of them clock nets. Their diodes and wires are
-# taken out here, in a session of their own, so that the round routes them from their guides and sizes
-# their diodes afresh. Taking the diodes out inside the round's own session crashed repair_antennas in
-# dbInst::getBBox.
+# three rounds left three such nets on run 26's routes, two of them clock nets. Their diodes are taken out
+# here, in a session of their own, so that the round sizes them afresh. Taking them out inside the round's
+# own session crashed repair_antennas in dbInst::getBBox. A signal net's wires go too, and the round routes
+# it from its guides. A net on the clock rule keeps its wires, which the round draws again anyway
+# (take_out_ndr_wires), so that the extraction that the round repairs on holds its delay. Without them the
+# estimates clocked the registers below a gate driver early, and hold repair put in 167 buffers.
 set count [check_antennas -report_file $repair_out/logs/antenna_routed.rpt]
 set channel [open $repair_out/logs/antenna_routed.rpt]
 set names [regexp -all -inline -line {^Net: (\S+)} [read $channel]]
 close $channel
 set block [ord::get_db_block]
 set diodes 0
+set unwired 0
 foreach {line name} $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -26,9 +29,10 @@ foreach {line name} $names {
             incr diodes
         }
     }
-    if {[$net getWire] ne "NULL"} {
+    if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr unwired
     }
 }
-puts "nets over the antenna ratio: $count; [expr {[llength $names] / 2}] of them lose their wires and $diodes diodes"
+puts "nets over the antenna ratio: $count; diodes taken out: $diodes; nets whose wires are taken out: $unwired"
 write_db $repair_out/start.odb
