@@ -59,7 +59,7 @@ $(eval $(call stage_key,cts_trunk,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/
 $(eval $(call stage_key,cts,$(FLOW_OUT)/cts_trunk.key $(COMMON) $(LIB)/cts.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_sizing.tcl $(LIB)/clock_split.tcl $(BLOCK_DIR)/clock_tree.tcl))
 $(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/sram_inputs.tcl $(LIB)/sram_outputs.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_ndr.tcl $(BLOCK_DIR)/global_route.tcl))
 $(eval $(call stage_key,detail_route,$(FLOW_OUT)/global_route.key $(COMMON) $(LIB)/detail_route.tcl $(LIB)/clock_ndr.tcl))
-ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair_start.tcl $(LIB)/route_repair.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl eco/antenna.tcl eco/compare.tcl \
+ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair_start.tcl $(LIB)/route_repair.tcl $(LIB)/route_repair_antenna.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl eco/antenna.tcl eco/compare.tcl \
     eco/extract.tcl $(LIB)/clock_ndr.tcl
 $(eval $(call stage_key,route_repair,$(FLOW_OUT)/detail_route.key $(COMMON) $(ROUTE_REPAIR_SCRIPTS)))
 $(eval $(call stage_key,final,$(FLOW_OUT)/route_repair.key $(COMMON) $(LIB)/final.tcl))
@@ -122,12 +122,14 @@ $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/route_repair.key $(FLOW_OUT)/5_2_r
 	$(ROUTE_REPAIR_RUN) $(LIB)/route_repair.tcl -log $(ROUTE_REPAIR_OUT)/logs/misses.log
 	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" = 0 ]; then cp $(FLOW_OUT)/5_2_route.odb $@.tmp; fi
 	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then $(MAKE) route-repair-round; fi
-	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then cp $(ROUTE_REPAIR_OUT)/6_final.odb $@.tmp; fi
+	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then $(ROUTE_REPAIR_RUN) $(LIB)/route_repair_antenna.tcl \
+	    -log $(ROUTE_REPAIR_OUT)/logs/antenna.log; fi
+	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then cp $(ROUTE_REPAIR_OUT)/6_final_antenna.odb $@.tmp; fi
 	mv $@.tmp $@
 
 .PHONY: route-repair-round
 route-repair-round:
-	$(call eco_round,$(ROUTE_REPAIR_OUT),$(ROUTE_REPAIR_RUN))
+	$(call eco_round,$(ROUTE_REPAIR_OUT),ECO_ANTENNA_ROUNDS=0 $(ROUTE_REPAIR_RUN))
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.key $(FLOW_OUT)/5_3_route_repair.odb
 	$(OPENROAD) $(LIB)/final.tcl -log $(FLOW_OUT)/logs/final.log
