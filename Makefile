@@ -107,7 +107,9 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_r
 # The routed database is extracted with the kit's rules and timed with its Liberty. When a pin is over its
 # slew or capacitance limit, an endpoint fails or a net breaks the antenna ratio, the ECO's round
 # (eco/eco.tcl) runs on it with the kit as installed and reroutes only the nets it changes. Otherwise the
-# database passes unchanged.
+# database passes unchanged. On run 26's database repair_antennas crashed (SIGSEGV) in every session after
+# the round, so a failed antenna session leaves the round's database, whose nets over the ratio sign-off
+# then reports.
 ROUTE_REPAIR_OUT := $(FLOW_OUT)/route_repair
 ROUTE_REPAIR_RUN = ECO_START=$(ROUTE_REPAIR_OUT)/start.odb ECO_OUT=$(ROUTE_REPAIR_OUT) ECO_THREADS=8 \
     KIT_UPDATE_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib KIT_UPDATE_RCX=$(PDK_ROOT)/sky130A/libs.tech/openlane \
@@ -122,9 +124,11 @@ $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/route_repair.key $(FLOW_OUT)/5_2_r
 	$(ROUTE_REPAIR_RUN) $(LIB)/route_repair.tcl -log $(ROUTE_REPAIR_OUT)/logs/misses.log
 	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" = 0 ]; then cp $(FLOW_OUT)/5_2_route.odb $@.tmp; fi
 	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then $(MAKE) route-repair-round; fi
-	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then $(ROUTE_REPAIR_RUN) $(LIB)/route_repair_antenna.tcl \
-	    -log $(ROUTE_REPAIR_OUT)/logs/antenna.log; fi
-	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then cp $(ROUTE_REPAIR_OUT)/6_final_antenna.odb $@.tmp; fi
+	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then cp $(ROUTE_REPAIR_OUT)/6_final.odb $@.tmp; fi
+	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then \
+	    if $(ROUTE_REPAIR_RUN) $(LIB)/route_repair_antenna.tcl -log $(ROUTE_REPAIR_OUT)/logs/antenna.log; then \
+	        cp $(ROUTE_REPAIR_OUT)/6_final_antenna.odb $@.tmp; \
+	    else echo "route repair: the antenna rounds stopped (logs/antenna.log); the round's database goes on"; fi; fi
 	mv $@.tmp $@
 
 .PHONY: route-repair-round
