@@ -72,9 +72,12 @@ handed off with their own views.
 
 ## RTL freeze
 
-RTL freeze was declared at commit `9ae9211`. One change followed, at `50f9d47`, with its reason in the commit:
-host reads of SRAM port 0 take a second cycle behind a port-0 clock gate, which mended run 09's setup miss of
-−1.537 ns. The outline is fixed from the figures of the synthesized netlist:
+RTL freeze was declared at commit `9ae9211`. Two changes followed, each with its reason in the commit. At
+`50f9d47` host reads of SRAM port 0 took a second cycle behind a port-0 clock gate, which mended run 09's setup
+miss of −1.537 ns. At `29a3f60` the notch seeder kept every pending change of plan until its own round (review
+row W1), and every register in the enable and data cones of an SRAM input register took the synchronous reset
+(review row S2), with the test of each in the same commit. The outline is fixed from the figures of the
+synthesized netlist:
 
 | Figure | Value |
 |---|---|
