@@ -367,3 +367,13 @@ tree. The records give the cause and the fix.
      - 0 routing, 0 deck
      - 809,740
      - not a release: 1 slew pin (443 um wire), 112.33 mW; ECO again at ``c627b68``: SIGNOFF OPEN, 29 passed, 114.22 mW open
+   * - 26-plan-slots-and-reset-cones
+     - ``29a3f60`` to ``f895ad1``, working checkout
+     - RTL change, flow from synthesis with the route-repair stage, both sign-off runs with ``--record``
+     - +0.129 frozen
+     - 0
+     - +0.055
+     - 0 after a full second route
+     - 0 routing, 0 deck
+     - 812,523
+     - not signed off: 4 antenna nets (repair_antennas crashed after the route-repair round), 112.20 mW; route repair mended 92 slew pins

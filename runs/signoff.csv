@@ -2,37 +2,37 @@ name,figure,value
 chador_dif,bench_agc_latency_cycles,6
 chador_dif,bench_latency_spread_cycles,0
 chador_dif,bench_products_per_sample,48
-chador_dif,cell_area_um2,826764
+chador_dif,cell_area_um2,812523
 chador_dif,core_area_um2,4.94538e+06
 chador_dif,die_area_um2,5.04654e+06
 chador_dif,die_aspect,2
-chador_dif,excepted_endpoints,7193
+chador_dif,excepted_endpoints,7242
 chador_dif,exceptions,12
-chador_dif,hold_slack_ns,0.034284
+chador_dif,hold_slack_ns,0.054828
 chador_dif,max_delays_ns,12.5
 chador_dif,multicycles,3
 chador_dif,period_ns,12.5
-chador_dif,power_mw,119.55
-chador_dif,setup_slack_ns,0.249905
-chador_dif,synth_cells,94807
-chador_dif,timed_endpoints,28100
-chador_dif,wire_length_um,3.849e+06
+chador_dif,power_mw,112.195
+chador_dif,setup_slack_ns,0.128893
+chador_dif,synth_cells,92892
+chador_dif,timed_endpoints,28207
+chador_dif,wire_length_um,3.83357e+06
 chador_dif_eco,bench_agc_latency_cycles,6
 chador_dif_eco,bench_latency_spread_cycles,0
 chador_dif_eco,bench_products_per_sample,48
-chador_dif_eco,cell_area_um2,826977
-chador_dif_eco,changed_cells_pct,0.0349143
+chador_dif_eco,cell_area_um2,812618
+chador_dif_eco,changed_cells_pct,0.0375277
 chador_dif_eco,core_area_um2,4.94538e+06
 chador_dif_eco,die_area_um2,5.04654e+06
 chador_dif_eco,die_aspect,2
-chador_dif_eco,excepted_endpoints,7193
+chador_dif_eco,excepted_endpoints,7242
 chador_dif_eco,exceptions,12
-chador_dif_eco,hold_slack_ns,0.053864
+chador_dif_eco,hold_slack_ns,0.045424
 chador_dif_eco,max_delays_ns,12.5
 chador_dif_eco,multicycles,3
 chador_dif_eco,period_ns,12.5
-chador_dif_eco,power_mw,121.449
-chador_dif_eco,setup_slack_ns,0.074152
-chador_dif_eco,synth_cells,94807
-chador_dif_eco,timed_endpoints,28100
-chador_dif_eco,wire_length_um,3.84913e+06
+chador_dif_eco,power_mw,114.069
+chador_dif_eco,setup_slack_ns,0.027171
+chador_dif_eco,synth_cells,92892
+chador_dif_eco,timed_endpoints,28207
+chador_dif_eco,wire_length_um,3.83363e+06

@@ -12,7 +12,7 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ![routed layout](runs/layout.png)
 
-Final layout of the frozen build, run 15 at commit `54c2b83`, which run 19 rebuilt byte for byte: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
+Final layout of the frozen build, run 26 at commit `f895ad1`: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
 
 ## Status
 
@@ -24,15 +24,15 @@ configuration (`signoff/chador_dif.toml`, 30 passed) and on the ECO configuratio
 (`signoff/chador_dif_eco.toml`, 31 passed), and every project check passed on each build and failed on its bad
 input. `git checkout v1.0` followed by `make signoff` builds release 1.0; it has not been rebuilt since run 19.
 
-This commit is work toward release 1.1 and is not signed off. Its flow changes the frozen build, but not its
-function, outline, pins or macros:
+This commit is not a release. Since release 1.0 its RTL has changed once (see RTL freeze), and its flow
+changes the frozen build, but not its outline, pins or macros:
 
 - `clk_core` has a tree built to the plan in doc/plan.rst: a trunk from the west pin to the middle of the
   registers, four branch drivers over quarters of the registers, eight taps built by the tree builder, clock
   gates on feeders of their own, and a balancing step. Release 1.0's latency balancing (five `clkbuf_16`,
   1.5 ns ahead of every register) and the tree builder's dummy loads are gone. The trunk and branch nets get
-  double width and spacing in the global-route stage, and every later routing session (the antenna rounds and
-  the ECO) draws them again, because the router reads drawn wires back at default width.
+  double width and spacing in the global-route stage, and every later routing session (the antenna rounds,
+  the route repair and the ECO) draws them again, because the router reads drawn wires back at default width.
 - Synthesis gives each enable of eight or more flip-flops on the core clock a clock gate (36 gates over 761
   flip-flops), and the scan stage opens those gates in shift.
 - The outline is held at release 1.0's, whatever size the netlist would give.
@@ -40,35 +40,43 @@ function, outline, pins or macros:
 - The SRAM read-data pins are held to 20 fF in repair, which the SDC's pin limit of 22 fF never achieved.
 - Relay buffers stand halfway on SRAM input wires over 350 um and on two-pin wires over 700 um.
 - The ECO round that stops on DRT-1231 starts again in a new session with the named net routed afresh.
-- The `route_repair` stage is gone, and the ECO's antenna rounds are shown to work on a bad input
-  (`make eco-antenna-bad`).
+- A route-repair stage between detailed routing and the final database extracts the routed database with the
+  kit's rules and, when a pin is over its slew or capacitance limit, an endpoint fails or a net breaks the
+  antenna ratio, runs the ECO's round on it with the kit as installed (review row V4).
 - A project check whose miss stands in `signoff/pending` under its own key prints it as open and does not fail
   its target, as the sign-off tool treats its own rows (`check-pending-bad`).
 
-Run 25 (runs/25-release-run.rst) was the second release 1.1 run: one `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of commit `f1f2cf2` with an empty build folder. It did not give release 1.1. The frozen build
-passed 27 sign-off checks, among them lock, routing (0 violations), the kit's DRC deck, LVS, slack (+0.182 ns
-setup, +0.039 ns hold), clocks and IR drop, and met the insertion targets (`clk_core` mean arrival 3.087 ns at
-ss, `hclk` 0.943 ns), but failed on one slew pin (0.760 ns against 0.75 ns at the end of a 443 um wire from a
-`clkbuf_8`), and the power goal stood open at 112.33 mW. The ECO round stopped on a router error (DRT-1231, a
-pin without an access point on a net the ECO had not changed). Commit `c627b68` starts such a round again in a
-new session with that net routed afresh; the ECO branch was then run again in the same clone at that commit, as
-a separate make call. Its round needed three sessions (two reset nets named by DRT-1231), changed 0.022% of
-the cells, and gave SIGNOFF OPEN on the ECO configuration: 29 checks passed with the update's Liberty and
-extraction (setup +0.073 ns, hold +0.050 ns, no slew pin over, `clk_core` 3.233 ns at ss), and the power goal
-stood open at 114.22 mW. Every project check passed on both databases and failed on its bad input;
-`make rcx-timing` gave −0.080 ns of setup on the frozen database with the update's extraction. Run 23's spacing violations and open ECO clock
-nets are mended: the router reads double-width clock wires back at default width, so every later routing
-session now draws those nets again (runs/24-clock-rule-and-relays.rst). The last CI run stopped with `No
-space left on device` in its early sign-off step, at a time when this machine's disk was full of build caches;
-they were cleared, and `.ci/run` has not been run again since. Its last step, `make check-floorplan_targets-ci`
-and its bad input, passed on this commit's scan database in the working checkout.
+Run 26 (runs/26-plan-slots-and-reset-cones.rst) built this RTL from synthesis to GDS in the working checkout,
+through the route-repair stage, and `make signoff SIGNOFF_ARGS=--record` then ran both sign-off branches at
+commit `f895ad1`, which the later commits change only in documents and in `signoff/pending`. Neither build is
+signed off:
+
+- Frozen build: SIGNOFF FAIL, 26 checks passed. Lock, the function group, routing (0 violations), LVS, the
+  kit's DRC deck, slack in every mode and corner (+0.129 ns setup, +0.055 ns hold), clocks and IR drop passed,
+  and no pin is over the slew limit. It failed on four nets over the antenna ratio on met3, three of them clock
+  nets, and on the electrical check only because run 25's pending row for a slew pin no longer named a
+  failure. With the rows corrected, the antenna and electrical checks alone gave antenna OPEN and electrical
+  PASS. The power goal stands open at 112.20 mW.
+- ECO build: SIGNOFF FAIL, 27 checks passed, among them routing, the kit's DRC deck, LVS, slack (+0.027 ns
+  setup, +0.045 ns hold with the update's Liberty and extraction) and the frozen comparison (0.038% of the
+  cells changed, in one session). It fails the same four antenna nets and 29 slew pins at ss with the update's
+  extraction (worst 0.780 ns at a coefficient bank's `din0[12]`), and the power goal stands open at 114.07 mW.
+
+`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `f681979`, which holds this RTL and
+bench. The commits after it change the route-repair and ECO scripts, the Makefile's route-repair rule and
+documents, none of which CI's steps run, and CI has not been run on them.
+
+The route-repair stage met its first miss in this run: the detailed-route stage's antenna rounds left 92 pins
+over the slew limit on extracted wires (run 25's frozen build had one), and the stage's round mended all of
+them. It could not mend the antenna nets, because `repair_antennas` crashes (SIGSEGV) on this database after
+the round, and it passes over nets that already have diodes. Since the global route left overflow and routed
+every net again, this run had no global-route diodes, and detailed routing found 635 nets over the ratio.
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout. The
 ECO build is that database moved onto the kit update (no delay cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0
 cells, no `buf_16` or `inv_16`, and 12% more capacitance per unit length on met1 to met4) by the scripted round of
-`make eco`, which repairs on the update's Liberty and extraction and reroutes only the nets it changes. Both are
-handed off with their own views.
+`make eco`, which repairs on the update's Liberty and extraction and reroutes only the nets it changes.
+`make handoff` and `make handoff-eco` write each build's views; they were not run for run 26.
 
 ## RTL freeze
 
@@ -133,60 +141,57 @@ figures are estimates, as are power and IR drop, which count each SRAM at its st
 ## Release 1.1 targets
 
 The next release keeps the function, outline, pins and macros and brings down the clock insertion and the power.
-Run 20 built the first tree to GDS and judged it with the sign-off tool's timing, layout and goal groups. Runs
-23 and 25 are release runs, whose frozen builds were signed off in full and failed as above.
+Runs 23 and 25 are release runs, whose frozen builds were signed off in full and failed as above. Run 26 carries
+the RTL change at `29a3f60` and the route-repair stage, and was signed off in the working checkout.
 
-| Target | Limit | Release 1.0 (run 19) | Run 20 | Run 23, frozen build (`dffbbc2`) | Run 25, frozen build (`f1f2cf2`) |
-|---|---|---|---|---|---|
-| `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.035 ns | 3.109 ns | 3.087 ns |
-| same at tt and ff | given to the top | 2.712, 1.812 ns | 1.701, 1.111 ns | 1.736, 1.149 ns | 1.725, 1.141 ns |
-| spread of register arrivals at ss, delayed group aside (`check-clock_targets`) | at most 0.5 ns | 1.553 ns | 1.218 ns | 0.922 ns (mean 3.261 ns on the check's extraction) | 0.959 ns (mean 3.238 ns on the check's extraction) |
-| `hclk` mean arrival at ss | at most 0.985 ns | 0.983 ns | 0.918 ns | 0.948 ns | 0.943 ns |
-| power on the workload (estimate, SRAMs at 5 mW) | at most 110 mW | 119.6 mW | 114.5 mW | 112.39 mW | 112.33 mW |
-| clock and sequential groups of that power | | 18.4, 19.4 mW | 13.5 mW, not split | 13.6, 17.2 mW | 13.6, 17.2 mW |
+| Target | Limit | Release 1.0 (run 19) | Run 23, frozen build (`dffbbc2`) | Run 25, frozen build (`f1f2cf2`) | Run 26, frozen build (`f895ad1`) |
+| --- | --- | --- | --- | --- | --- |
+| `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.109 ns | 3.087 ns | met (goal at most 3.5 ns) |
+| same at tt and ff | given to the top | 2.712, 1.812 ns | 1.736, 1.149 ns | 1.725, 1.141 ns | not read in this run |
+| spread of register arrivals at ss, delayed group aside (`check-clock_targets`) | at most 0.5 ns | 1.553 ns | 0.922 ns (mean 3.261 ns on the check's extraction) | 0.959 ns (mean 3.238 ns on the check's extraction) | 1.034 ns (mean 3.205 ns on the check's extraction) |
+| `hclk` mean arrival at ss | at most 0.985 ns | 0.983 ns | 0.948 ns | 0.943 ns | met (goal at most 0.985 ns) |
+| power on the workload (estimate, SRAMs at 5 mW) | at most 110 mW | 119.6 mW | 112.39 mW | 112.33 mW | 112.20 mW |
+| clock and sequential groups of that power |  | 18.4, 19.4 mW | 13.6, 17.2 mW | 13.6, 17.2 mW | not read in this run |
 | delay cells in the final database | 0 | 260 | 0 | 0 | 0 |
-| pins over the slew limit at ss | 0 | 0 | 119 (clock leaves below gates) | 2 (SRAM input buffers) | 1 (end of a 443 um wire) |
-| routing and deck violations | 0 | 0, 0 | 0 router | 35 met3 spacing, 27 m3.2 | 0, 0 |
-| setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.197, +0.038 ns | +0.216, +0.035 ns | +0.182, +0.039 ns |
-| static IR drop (estimate) | 3% | 0.81% | 0.83% | 0.80% | 0.80% |
-| ECO build | signed off | SIGNOFF PASS | not run | clock nets left open, not timed | SIGNOFF OPEN at `c627b68`: 29 passed, power 114.22 mW open |
+| pins over the slew limit at ss | 0 | 0 | 2 (SRAM input buffers) | 1 (end of a 443 um wire) | 0 |
+| routing and deck violations | 0 | 0, 0 | 35 met3 spacing, 27 m3.2 | 0, 0 | 0, 0 |
+| setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.216, +0.035 ns | +0.182, +0.039 ns | +0.129, +0.055 ns |
+| static IR drop (estimate) | 3% | 0.81% | 0.80% | 0.80% | 0.80% (VSS), 0.75% (VDD) |
+| ECO build | signed off | SIGNOFF PASS | clock nets left open, not timed | SIGNOFF OPEN at `c627b68`: 29 passed, power 114.22 mW open | SIGNOFF FAIL: 27 passed, 4 antenna nets and 29 slew pins, 114.07 mW open |
 
 ## Open items
 
-Release 1.0 has nothing open, and its `signoff/pending` was empty. For the work toward release 1.1 at this
-commit, these are open; `signoff/pending` lists each sign-off failure with its figure:
+Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commit these are open, and
+`signoff/pending` lists each sign-off failure with its figure:
 
-- Slew: one pin at 0.760 ns against 0.75 ns at ss in run 25 (`chador_dif:electrical`), at the end of a 443 um
-  two-pin wire from a `clkbuf_8` that global-route repair inserted. Run 23 had two such pins at SRAM input
-  buffers and run 24 one on a 1,190 um wire; relays now stand halfway on SRAM input wires over 350 um and on
-  two-pin wires over 700 um, and repair aims such wires under 0.525 ns on global-route estimates, where
-  extraction then read up to 0.78 ns. A relay threshold of 400 um (474 relays) left 27 pins over, through
-  global-route overflow and late antenna diodes (runs/24), and was not kept; a scripted repair of the last pins
-  on the routed database, as the ECO's round does, is the mean still to build.
-- The ECO round stops on DRT-1231 on run 24's and run 25's builds, first on the same register reset pin; why the
-  router finds no access point there is not known. A new session with the named net routed afresh passed on
-  run 24's build in the second session and on run 25's in the third.
-- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group after three attempts: 1.218 ns in
-  run 20 (extracted), 0.96 and 0.72 ns on the tree stage's estimates in runs 21 and 22, and 0.922 and 0.959 ns
-  extracted in runs 23 and 25, where 90% of the registers lie within 0.39 to 0.41 ns. Taps whose builder tree
-  has one more level and the host read gates' subtrees arrive last (runs/22-clock-gating.rst). This stands in
-  `signoff/pending` as `clock_targets`.
-- Power on the workload is over the 110 mW goal: 112.33 mW in run 25, from 114.5 mW in run 20 and 119.6 mW in
-  release 1.0, after four means (the tree, synthesis clock gates, `repair_timing -recover_power` and area
-  mapping, the last two rejected). Buffers (`buf_*`) take 11.5 mW of run 23's instance power, most of it in
-  about 9,700 cells from the placement stages' electrical repair. A carry-save first stage in the multipliers,
-  an RTL change, is untried; the equivalence check's SAT bound makes a Booth mapping in synthesis a risk to the
-  proof, and it was not tried. The goal stands in `signoff/pending` for both configurations.
-- A signed ECO build, the hand-off views, both `--record` rows and a passing release 1.1 run remain.
+- Antenna, both builds: four nets over the ratio on met3 (`chador_dif:antenna`, `chador_dif_eco:antenna`),
+  three of them clock nets on the double-width rule. The incremental global route left overflow, so every net
+  was routed again without global-route diodes, and `repair_antennas` passes over nets that already have
+  diodes (GRT-0243) and crashed (SIGSEGV in `dbInst::getBBox`) in every session after the route-repair round.
+  Antenna repair after the second global route, in a session of its own, is the next step; in one session
+  with the routes it stopped on EST-0104 in run 22.
+- Slew, ECO build: 29 pins over 0.75 ns at ss with the update's extraction, worst 0.780 ns
+  (`chador_dif_eco:electrical`). The ECO's repair left them on its estimates too, on nets whose drivers are
+  gates, which `mend_slow_wires` does not swap.
+- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group after three attempts
+  (`clock_targets`, 1.034 ns in run 26, after 0.922 and 0.959 ns in runs 23 and 25).
+- Power on the workload is over the 110 mW goal in both builds (112.20 and 114.07 mW), after four
+  means (the tree, synthesis clock gates, `repair_timing -recover_power` and area mapping, the last two
+  rejected). A carry-save first stage in the multipliers, an RTL change, is untried.
+- The ECO round stopped on DRT-1231 on run 24's and run 25's builds; a new session with the named net routed
+  afresh passed there. Run 26's ECO round needed one session.
+- The hand-off views were not written for run 26's builds, and there is no release 1.1.
 - Review rows U3 to U7, U11, U12, U15, U16 and U18 to U20 in doc/design_review.rst are open or partly fixed.
-- The synthesized netlist has 93,948 cells with the clock gates from synthesis (94,807 in release 1.0), 1.25 times
-  the corrected plan of about 75,000 and under the ceiling of 114,000 (runs/01-synthesis.rst).
+- The synthesized netlist has 92,899 cells, 1.24 times the corrected plan of about 75,000 and under the
+  ceiling of 114,000 (runs/01-synthesis.rst).
 - The specification gives no driver, load or shift-mode budget for the ports. The sign-off configurations set
   `buf_4`, 10 fF and the ADC side's 5 ns budget for them, as the SDC has.
 - The abstract LEF gives each supply two pins with the same shapes (`VDD` and `VDD_feed`, `VSS` and `VSS_feed`),
   because the database holds the feed terminals beside the supply nets' own.
 - The port-0 read check probes inside the design, which the sign-off bench does not allow, so it runs as the
   project's check with its own design copy, on RTL only.
+- Mutants 24, 90 and 108 of the draw survive. Each changes nothing that the outputs show
+  (runs/02-function.rst, runs/26-plan-slots-and-reset-cones.rst).
 
 ## Tools
 
@@ -236,7 +241,7 @@ ECO and the checks on both databases.
 
 The sign-off tool makes every check of its groups (function, logic, timing, layout, decks, project). The project's
 own scripts cover what it does not: the four-state reset simulation (`check-reset_x`), no asynchronous reset on a
-register that drives an SRAM input (`check-macro_inputs`), the counts of cells that the kit update bans and of delay cells
+register that drives an SRAM input or lies in the enable or data cone of one (`check-macro_inputs`), the counts of cells that the kit update bans and of delay cells
 (`check-banned_cells`), the floorplan targets (`check-floorplan_targets`), hold-buffer share (`check-hold_share`),
 clock skew, insertion delay and port-register arrival (`check-clock_report`), `clk_core`'s mean arrival and
 spread at ss on extracted wires (`check-clock_targets`), the update's extraction rules and the
