@@ -197,7 +197,12 @@ violations, and changed 0.038% of the standard cells.
                       0.7797 ns (at most 0.75)
    OPEN  goals        power_mw: 114.07 (at most 110)
 
-Routing, the kit's DRC deck, LVS, slack (+0.027 ns setup, +0.045 ns hold) and the frozen comparison passed. The
+Routing, the kit's DRC deck, LVS, slack (+0.027 ns setup, +0.045 ns hold) and the frozen comparison passed.
+On the ECO database ``eco-check`` (0.04% of 103,327 cells changed, outline, pins, macros, taps and grid unchanged,
+no banned cell), ``check-macro_inputs``, ``check-banned_cells``, ``check-floorplan_targets``, ``check-hold_share``,
+``check-clock_report``, ``check-rcx_rules``, ``check-scan_shift`` and ``check-shift_d_pins`` passed, and
+``check-clock_targets`` stands open at a spread of 1.083 ns. Every check, ``eco-check`` and the kit update's
+checks failed on their bad inputs, and both check targets of ``make signoff`` exited 0. The
 ECO's own repair left 29 slew violations on its estimates as well (28 before it), on nets driven by gates, which
 ``mend_slow_wires`` leaves to sign-off because it swaps only buffers. Run 25's ECO build had none; this run's
 frozen build carries about 3,200 more diodes from the detailed-route stage's antenna rounds, which load the long

@@ -180,7 +180,8 @@ Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commi
   rejected). A carry-save first stage in the multipliers, an RTL change, is untried.
 - The ECO round stopped on DRT-1231 on run 24's and run 25's builds; a new session with the named net routed
   afresh passed there. Run 26's ECO round needed one session.
-- The hand-off views were not written for run 26's builds, and there is no release 1.1.
+- The hand-off views were not written for run 26's builds, `make signoff` has not been run from a clean
+  checkout at this commit, and there is no release 1.1.
 - Review rows U3 to U7, U11, U12, U15, U16 and U18 to U20 in doc/design_review.rst are open or partly fixed.
 - The synthesized netlist has 92,899 cells, 1.24 times the corrected plan of about 75,000 and under the
   ceiling of 114,000 (runs/01-synthesis.rst).
