@@ -150,7 +150,7 @@ The host port is an AHB-Lite slave on ``hclk`` with a 16-bit byte address. Only 
    * - A transfer in flight when the core reset asserts
      - ERROR; the access may have taken effect
 
-An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low, as AHB requires. A valid transfer crosses into the core and back through the handshake. At the rated clocks a register transfer has 6 wait states, a coefficient or spur-table write 8 and a read 9. Metastability in the two synchronizers can add up to two. Writes are not posted: the response tells whether the write took effect. ``ahb_hrdata`` is defined only in the cycle that completes an OKAY read. A master may start a transfer in the first cycle after ``hresetn`` rises. ``hclk`` may be stopped between transfers. ``irq`` then holds until ``hclk`` runs again.
+An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low, as AHB requires. A valid transfer crosses into the core and back through the handshake. At the rated clocks a register transfer has 6 wait states, a coefficient or spur-table write 8 and a read 8 or 9, depending on the phase of the two clocks. Metastability in the two synchronizers can add up to two. Writes are not posted: the response tells whether the write took effect. ``ahb_hrdata`` is defined only in the cycle that completes an OKAY read. A master may start a transfer in the first cycle after ``hresetn`` rises. ``hclk`` may be stopped between transfers. ``irq`` then holds until ``hclk`` runs again.
 
 Inside the core a transfer takes a fixed number of ``clk_core`` cycles, counted from the edge at which the synchronized request is taken to the edge at which the response is handed back to the crossing.
 
