@@ -57,9 +57,9 @@ $(eval $(call stage_key,resize,$(FLOW_OUT)/scan.key $(COMMON) $(LIB)/resize.tcl)
 $(eval $(call stage_key,detail_place,$(FLOW_OUT)/resize.key $(COMMON) $(LIB)/detail_place.tcl))
 $(eval $(call stage_key,cts_trunk,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/cts_trunk.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_trunk.tcl $(LIB)/clock_sizing.tcl $(LIB)/clock_split.tcl $(BLOCK_DIR)/clock_tree.tcl))
 $(eval $(call stage_key,cts,$(FLOW_OUT)/cts_trunk.key $(COMMON) $(LIB)/cts.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_sizing.tcl $(LIB)/clock_split.tcl $(BLOCK_DIR)/clock_tree.tcl))
-$(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/sram_inputs.tcl $(LIB)/sram_outputs.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_ndr.tcl $(BLOCK_DIR)/global_route.tcl))
+$(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/global_route_antenna.tcl $(LIB)/sram_inputs.tcl $(LIB)/sram_outputs.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_ndr.tcl $(BLOCK_DIR)/global_route.tcl))
 $(eval $(call stage_key,detail_route,$(FLOW_OUT)/global_route.key $(COMMON) $(LIB)/detail_route.tcl $(LIB)/clock_ndr.tcl))
-ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair_start.tcl $(LIB)/route_repair.tcl $(LIB)/route_repair_antenna.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl eco/antenna.tcl eco/compare.tcl \
+ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair_start.tcl $(LIB)/route_repair.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl eco/antenna.tcl eco/compare.tcl \
     eco/extract.tcl $(LIB)/clock_ndr.tcl
 $(eval $(call stage_key,route_repair,$(FLOW_OUT)/detail_route.key $(COMMON) $(ROUTE_REPAIR_SCRIPTS)))
 $(eval $(call stage_key,final,$(FLOW_OUT)/route_repair.key $(COMMON) $(LIB)/final.tcl))
@@ -99,6 +99,7 @@ $(FLOW_OUT)/4_2_cts.odb: $(FLOW_OUT)/cts.key $(FLOW_OUT)/4_1_cts_trunk.odb
 
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/global_route.key $(FLOW_OUT)/4_2_cts.odb
 	$(OPENROAD) $(LIB)/global_route.tcl -log $(FLOW_OUT)/logs/global_route.log
+	$(OPENROAD) $(LIB)/global_route_antenna.tcl -log $(FLOW_OUT)/logs/global_route_antenna.log
 
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_route.odb
 	$(OPENROAD) $(LIB)/detail_route.tcl -log $(FLOW_OUT)/logs/detail_route.log
@@ -106,10 +107,8 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_r
 # route repair
 # The routed database is extracted with the kit's rules and timed with its Liberty. When a pin is over its
 # slew or capacitance limit, an endpoint fails or a net breaks the antenna ratio, the ECO's round
-# (eco/eco.tcl) runs on it with the kit as installed and reroutes only the nets it changes. Otherwise the
-# database passes unchanged. On run 26's database repair_antennas crashed (SIGSEGV) in every session after
-# the round, so a failed antenna session leaves the round's database, whose nets over the ratio sign-off
-# then reports.
+# (eco/eco.tcl) runs on it with the kit as installed, reroutes only the nets it changes and repairs the
+# nets over the antenna ratio in its antenna rounds. Otherwise the database passes unchanged.
 ROUTE_REPAIR_OUT := $(FLOW_OUT)/route_repair
 ROUTE_REPAIR_RUN = ECO_START=$(ROUTE_REPAIR_OUT)/start.odb ECO_OUT=$(ROUTE_REPAIR_OUT) ECO_THREADS=8 \
     KIT_UPDATE_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib KIT_UPDATE_RCX=$(PDK_ROOT)/sky130A/libs.tech/openlane \
@@ -123,17 +122,12 @@ $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/route_repair.key $(FLOW_OUT)/5_2_r
 	    -log $(ROUTE_REPAIR_OUT)/logs/extract.log
 	$(ROUTE_REPAIR_RUN) $(LIB)/route_repair.tcl -log $(ROUTE_REPAIR_OUT)/logs/misses.log
 	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" = 0 ]; then cp $(FLOW_OUT)/5_2_route.odb $@.tmp; fi
-	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then $(MAKE) route-repair-round; fi
-	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then cp $(ROUTE_REPAIR_OUT)/6_final.odb $@.tmp; fi
-	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then \
-	    if $(ROUTE_REPAIR_RUN) $(LIB)/route_repair_antenna.tcl -log $(ROUTE_REPAIR_OUT)/logs/antenna.log; then \
-	        cp $(ROUTE_REPAIR_OUT)/6_final_antenna.odb $@.tmp; \
-	    else echo "route repair: the antenna rounds stopped (logs/antenna.log); the round's database goes on"; fi; fi
+	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then $(MAKE) route-repair-round && cp $(ROUTE_REPAIR_OUT)/6_final.odb $@.tmp; fi
 	mv $@.tmp $@
 
 .PHONY: route-repair-round
 route-repair-round:
-	$(call eco_round,$(ROUTE_REPAIR_OUT),ECO_ANTENNA_ROUNDS=0 $(ROUTE_REPAIR_RUN))
+	$(call eco_round,$(ROUTE_REPAIR_OUT),$(ROUTE_REPAIR_RUN))
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.key $(FLOW_OUT)/5_3_route_repair.odb
 	$(OPENROAD) $(LIB)/final.tcl -log $(FLOW_OUT)/logs/final.log

@@ -43,6 +43,41 @@ proc route_eco {drc_report} {
     error "$message: no access point on $pin_name; net [$net getName] listed for the next attempt"
 }
 
+# diode names
+# repair_antennas names a new diode ANTENNA_<n+1>, where n is the number of diodes in the design, and when
+# that name is taken the instance is not made and the repair crashes (SIGSEGV in dbInst::getBBox). A session
+# that takes diodes out therefore moves the diodes named above the new count into the names freed below it.
+proc renumber_diodes {} {
+    set block [ord::get_db_block]
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+            lappend diodes $inst
+        }
+    }
+    set count [llength $diodes]
+    set free {}
+    for {set k 1} {$k <= $count} {incr k} {
+        if {[$block findInst ANTENNA_$k] eq "NULL"} {
+            lappend free $k
+        }
+    }
+    set renamed 0
+    foreach inst $diodes {
+        if {[regexp {^ANTENNA_(\d+)$} [$inst getName] -> k] && $k <= $count} continue
+        set name ANTENNA_[lindex $free $renamed]
+        if {![$inst rename $name]} {
+            error "diode [$inst getName] could not take the name $name"
+        }
+        incr renamed
+    }
+    if {$renamed != [llength $free]} {
+        error "$count diodes: [llength $free] free names at or below the count, $renamed diodes above it"
+    }
+    puts "diodes: $count, renamed into free names: $renamed"
+    return $renamed
+}
+
 # antenna rounds on the detailed wires
 # The ECO runs no global routing, which repair_antennas does not need once the nets have detailed wires:
 # it reads those wires and places diodes beside the gates, and detailed_route then routes the nets that
@@ -57,6 +92,7 @@ proc antenna_rounds {limit report drc_report} {
         incr round
         puts "antenna repair round $round"
         remove_fill
+        renumber_diodes
         repair_antennas_with_ndr_off -ratio_margin $antenna_margin
         take_out_ndr_wires
         filler_placement [concat $decap_cells $fill_cells]

@@ -155,7 +155,6 @@ global_connect
 
 # routing and antenna rounds
 route_eco $eco_out/logs/route_drc.rpt
-# The route repair runs its antenna rounds in a session of their own (flow/lib/route_repair_antenna.tcl).
 if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
     set antenna_round_limit $::env(ECO_ANTENNA_ROUNDS)
 }

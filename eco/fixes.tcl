@@ -94,9 +94,36 @@ proc buffer_sram_outputs {limit_ff buffer distance} {
 # The update's capacitance degrades the slew along a long wire more than at its driver. repair_design left
 # one such pin on run 15's database (wire26970/A, 0.768 ns against 0.75 at the end of a 480 um net from a
 # clkbuf_8 across coefficient bank 1), since its wire crosses a macro and no buffer can stand halfway.
-# The driver of each standard-cell input left over the limit is swapped for the first stronger buffer
-# that brings the pin under it (buf_12 gave 0.61 ns there); a driver that is no buffer, or a pin that
-# stays over, is reported and left to sign-off.
+# The driver of each standard-cell input left over the limit is swapped for the first stronger cell that
+# brings the pin under it (buf_12 gave 0.61 ns there): a buffer for one of the list given, a gate for the
+# same function at a higher drive, which run 26's 29 slow pins behind gates needed. A pin that stays over
+# is reported and left to sign-off.
+proc stronger_gates {master_name} {
+    global banned_cells kit_dont_use delay_cells
+    if {![regexp {^(.+_)(\d+)$} $master_name -> base drive]} {
+        return {}
+    }
+    set drives {}
+    foreach cell [get_lib_cells */${base}*] {
+        set name [get_name $cell]
+        if {![regexp {_(\d+)$} $name -> other] || "$base$other" ne $name || $other <= $drive} continue
+        set barred 0
+        foreach pattern [concat $banned_cells $kit_dont_use $delay_cells] {
+            if {[string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            dict set drives $other $name
+        }
+    }
+    set names {}
+    foreach other [lsort -integer [dict keys $drives]] {
+        lappend names [dict get $drives $other]
+    }
+    return $names
+}
+
 proc mend_slow_wires {stronger} {
     set block [ord::get_db_block]
     set mended 0
@@ -106,19 +133,28 @@ proc mend_slow_wires {stronger} {
             puts "slew pin $pin_name is not a standard-cell input and is left"
             continue
         }
+        if {$pin_name ni [limit_violators slew]} {
+            puts "slew pin $pin_name mended with an earlier pin's driver"
+            continue
+        }
         set driver ""
         foreach other [[$iterm getNet] getITerms] {
             if {[$other isOutputSignal]} {
                 set driver [$other getInst]
             }
         }
-        if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} {
-            puts "slew pin $pin_name has no buffer for a driver and is left"
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+            puts "slew pin $pin_name has no standard cell for a driver and is left"
             continue
         }
         set original [[$driver getMaster] getName]
+        if {[regexp {__(clk)?buf_\d+$} $original]} {
+            set candidates [lrange $stronger [expr {[lsearch $stronger $original] + 1}] end]
+        } else {
+            set candidates [stronger_gates $original]
+        }
         set fixed 0
-        foreach cell [lrange $stronger [expr {[lsearch $stronger $original] + 1}] end] {
+        foreach cell $candidates {
             replace_cell [$driver getName] $cell
             if {$pin_name ni [limit_violators slew]} {
                 puts "slew pin $pin_name mended: driver [$driver getName] $original to $cell"
@@ -129,7 +165,7 @@ proc mend_slow_wires {stronger} {
         }
         if {!$fixed} {
             replace_cell [$driver getName] $original
-            puts "slew pin $pin_name stays over the limit with every stronger driver"
+            puts "slew pin $pin_name stays over the limit with every stronger driver ([llength $candidates] tried)"
         }
     }
     puts "slow wires mended: $mended"

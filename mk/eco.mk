@@ -100,10 +100,8 @@ define eco_round
 	done; exit 1
 endef
 
-# The round runs no antenna rounds: on run 26's frozen database repair_antennas crashed (SIGSEGV in
-# dbInst::getBBox) in every session after a round, and sign-off reports the nets over the ratio.
 $(ECO_OUT)/6_final.odb: $(ECO_OUT)/start/ss.spef eco/eco.tcl $(ECO_SCRIPTS)
-	$(call eco_round,$(ECO_OUT),ECO_ANTENNA_ROUNDS=0 $(ECO_RUN))
+	$(call eco_round,$(ECO_OUT),$(ECO_RUN))
 
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb $(LIB)/gds.py
 	$(PYTHON_EXE) $(LIB)/gds.py $(BLOCK) $(ECO_OUT)/6_final.def $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
