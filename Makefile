@@ -57,7 +57,7 @@ $(eval $(call stage_key,resize,$(FLOW_OUT)/scan.key $(COMMON) $(LIB)/resize.tcl)
 $(eval $(call stage_key,detail_place,$(FLOW_OUT)/resize.key $(COMMON) $(LIB)/detail_place.tcl))
 $(eval $(call stage_key,cts_trunk,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/cts_trunk.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_trunk.tcl $(LIB)/clock_sizing.tcl $(LIB)/clock_split.tcl $(BLOCK_DIR)/clock_tree.tcl))
 $(eval $(call stage_key,cts,$(FLOW_OUT)/cts_trunk.key $(COMMON) $(LIB)/cts.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_sizing.tcl $(LIB)/clock_split.tcl $(BLOCK_DIR)/clock_tree.tcl))
-$(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/global_route_antenna.tcl $(LIB)/sram_inputs.tcl $(LIB)/sram_outputs.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_ndr.tcl $(BLOCK_DIR)/global_route.tcl))
+$(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/global_route_antenna.tcl $(LIB)/global_route_diodes.tcl $(LIB)/sram_inputs.tcl $(LIB)/sram_outputs.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_ndr.tcl $(BLOCK_DIR)/global_route.tcl))
 $(eval $(call stage_key,detail_route,$(FLOW_OUT)/global_route.key $(COMMON) $(LIB)/detail_route.tcl $(LIB)/clock_ndr.tcl))
 ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair_start.tcl $(LIB)/route_repair.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl eco/antenna.tcl eco/compare.tcl \
     eco/extract.tcl $(LIB)/clock_ndr.tcl
@@ -100,6 +100,7 @@ $(FLOW_OUT)/4_2_cts.odb: $(FLOW_OUT)/cts.key $(FLOW_OUT)/4_1_cts_trunk.odb
 $(FLOW_OUT)/5_1_global_route.odb: $(FLOW_OUT)/global_route.key $(FLOW_OUT)/4_2_cts.odb
 	$(OPENROAD) $(LIB)/global_route.tcl -log $(FLOW_OUT)/logs/global_route.log
 	$(OPENROAD) $(LIB)/global_route_antenna.tcl -log $(FLOW_OUT)/logs/global_route_antenna.log
+	$(OPENROAD) $(LIB)/global_route_diodes.tcl -log $(FLOW_OUT)/logs/global_route_diodes.log
 
 $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_route.odb
 	$(OPENROAD) $(LIB)/detail_route.tcl -log $(FLOW_OUT)/logs/detail_route.log

@@ -13,56 +13,19 @@ foreach {layer adjustment} $layer_adjustment {
 }
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
-# incremental route of the diodes, and overflow left by it
-# An incremental route has left one track of overflow where repair buffers or relays landed beside an
-# SRAM's pin edge (runs 21 and 26). Every net is then routed again, and the stage stops with GRT-0116 if
-# overflow remains. The overflow is read from the router's own warning (GRT-0115): the incremental route
-# does not write the report file that it is given.
-proc route_changed_nets {label} {
-    global_route -start_incremental
-    utl::teeStringBegin
-    global_route -end_incremental -allow_congestion
-    set output [utl::teeStringEnd]
-    if {![regexp {GRT-0115} $output]} {
-        puts "$label: the incremental route left no overflow"
-        return 0
-    }
-    puts "$label: the incremental route left overflow; routing every net again"
-    global_route -congestion_iterations 30 -verbose
-    return 1
-}
-
 # antennas on the global routes
 # The repair runs on global routes of the repaired placement, in a session of its own. In the session of
 # the repair, an incremental route left overflow (runs 21 and 26), and after the full route that cleared it
 # the electrical repair that follows the diodes stopped with EST-0104 (inconsistent parasitics state; runs
-# 22 and 27). Without global-route diodes, detailed routing met 635 nets over the ratio (run 26). Here every
-# net is routed once from the saved placement, and the stage stops with GRT-0116 if overflow remains.
-# Diodes are routed incrementally; they load their nets, so electrical repair runs once more.
+# 22 and 27). That happened too in a session that routed every net and then repaired the antennas (run 27),
+# so the electrical repair for the diodes runs in a third session (global_route_diodes.tcl). Without
+# global-route diodes, detailed routing met 635 nets over the ratio (run 26). Here every net is routed from
+# the saved placement, and the stage stops with GRT-0116 if overflow remains.
 global_route -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 puts "after the global route of the repaired placement"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_antennas -iterations 5 -ratio_margin $antenna_margin
-estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin -verbose
-detailed_placement
-# After a full route the diodes stay, and nets that the new routes take past the ratio go to the
-# detailed-route stage's rounds.
-route_changed_nets "after the diodes"
 check_placement -verbose
-
-# double width and spacing on the trunk and branch nets
-# The rule goes on last. The database cannot undo a net's rule, so a repair move that the resizer takes
-# back on a net with a rule, or on a buffer it cut from one, stops the session with ODB-0445, and the
-# incremental global route does not read a rule set after the first route. The detailed router reads it.
-apply_clock_ndr [clock_trunk_nets $core_clock]
-
-estimate_parasitics -global_routing
-puts "after repair"
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout
-write_guides $out/5_1_global_route.guide
-save_stage 5_1_global_route
+save_stage 5_1_global_route_antenna
