@@ -70,6 +70,7 @@ foreach master_name $macro_masters {
 repair_design -slew_margin 10 -cap_margin 10
 buffer_sram_outputs $sram_output_limit_ff sky130_fd_sc_hd__buf_4 8
 mend_slow_wires {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16}
+split_slow_clock_nets sky130_fd_sc_hd__clkbuf_8
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
 report_eco_timing "after repair, extracted with estimates on changed nets"
