@@ -277,6 +277,11 @@ Each finding below is a concrete case worked through the plan against the requir
      - serious
      - Fixed. Antenna repair runs with the rule off and puts it back; every later routing session (the antenna rounds and the ECO) takes the ruled nets' wires out and draws them again with the rule on (``take_out_ndr_wires``, :doc:`plan`).
      - Sign-off's routing check and the kit's deck: 0 and 0 on run 25's frozen build and on its ECO build (runs/25-release-run.rst).
+   * - V8
+     - Run 26's layout had four nets over the antenna ratio in both builds and 29 slow pins in the ECO build. The repair's incremental global route left overflow, the full route that cleared it got no antenna repair, and the detailed-route stage's rounds met 635 nets; ``repair_antennas`` then passed over nets that already had diodes and crashed (SIGSEGV in ``dbInst::getBBox``) after the route-repair round, and the flow passed the unrepaired database on.
+     - serious
+     - Fixed in the flow. The global-route stage repairs the antennas on a full route of the repaired placement in a session of its own, and repairs slew and capacitance for the diodes in a third session (in the same session as a full route, ``repair_design`` stopped with EST-0104). The crash came from diode names: ``repair_antennas`` names a new diode ``ANTENNA_<count+1>``, which was taken once the route repair had removed diodes, so ``renumber_diodes`` keeps the names dense. The route repair and the ECO run their antenna rounds again, and a failed round fails the stage. ``mend_slow_wires`` also swaps gate drivers for a stronger drive.
+     - Sign-off's antenna and electrical checks on both builds of run 27 (runs/27-antenna-repair.rst); ``make eco-antenna-bad``.
    * - W1
      - A change of plan that applied while an earlier change still waited for its seeding round, up to three rounds, replaced the earlier change, which was then never seeded. The notches ran on the old plan's seeds and state until the later change's round.
      - serious

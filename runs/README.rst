@@ -377,3 +377,13 @@ tree. The records give the cause and the fix.
      - 0 routing, 0 deck
      - 812,523
      - not signed off: 4 antenna nets (repair_antennas crashed after the route-repair round), 112.20 mW; route repair mended 92 slew pins
+   * - 27-antenna-repair
+     - ``2ea4c4c``, ECO at ``9bba99c``; clean clone, working checkout
+     - global-route stage onward in the working checkout; clean clone from synthesis with ``make signoff --record``
+     - +0.151 frozen, +0.057 ECO (extracted)
+     - 0
+     - +0.050
+     - 0 on a full route of the repaired placement
+     - 0 routing, 0 deck (frozen)
+     - 816,796
+     - frozen SIGNOFF OPEN, 28 passed, power 112.29 mW open; 0 antenna nets; ECO partial sign-off passes antenna, electrical, slack, clocks; clean clone's ECO sign-off not ended

@@ -2,21 +2,21 @@ name,figure,value
 chador_dif,bench_agc_latency_cycles,6
 chador_dif,bench_latency_spread_cycles,0
 chador_dif,bench_products_per_sample,48
-chador_dif,cell_area_um2,812523
+chador_dif,cell_area_um2,816796
 chador_dif,core_area_um2,4.94538e+06
 chador_dif,die_area_um2,5.04654e+06
 chador_dif,die_aspect,2
 chador_dif,excepted_endpoints,7242
 chador_dif,exceptions,12
-chador_dif,hold_slack_ns,0.054828
+chador_dif,hold_slack_ns,0.050001
 chador_dif,max_delays_ns,12.5
 chador_dif,multicycles,3
 chador_dif,period_ns,12.5
-chador_dif,power_mw,112.195
-chador_dif,setup_slack_ns,0.128893
+chador_dif,power_mw,112.293
+chador_dif,setup_slack_ns,0.151365
 chador_dif,synth_cells,92892
 chador_dif,timed_endpoints,28207
-chador_dif,wire_length_um,3.83357e+06
+chador_dif,wire_length_um,3.84343e+06
 chador_dif_eco,bench_agc_latency_cycles,6
 chador_dif_eco,bench_latency_spread_cycles,0
 chador_dif_eco,bench_products_per_sample,48

@@ -12,7 +12,7 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ![routed layout](runs/layout.png)
 
-Final layout of the frozen build, run 26 at commit `f895ad1`: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
+Final layout of the frozen build, run 27 at commit `2ea4c4c`: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
 
 ## Status
 
@@ -40,43 +40,49 @@ changes the frozen build, but not its outline, pins or macros:
 - The SRAM read-data pins are held to 20 fF in repair, which the SDC's pin limit of 22 fF never achieved.
 - Relay buffers stand halfway on SRAM input wires over 350 um and on two-pin wires over 700 um.
 - The ECO round that stops on DRT-1231 starts again in a new session with the named net routed afresh.
+- The global-route stage repairs antennas on a full route of the repaired placement, in a session of its own,
+  and repairs slew and capacitance for the diodes in a third session (review row V8).
 - A route-repair stage between detailed routing and the final database extracts the routed database with the
   kit's rules and, when a pin is over its slew or capacitance limit, an endpoint fails or a net breaks the
-  antenna ratio, runs the ECO's round on it with the kit as installed (review row V4).
+  antenna ratio, runs the ECO's round on it with the kit as installed, antenna rounds included (review row V4).
+- The ECO swaps a gate that drives a slow pin for a stronger drive of the same function, and splits a slow
+  clock net whose driver is already the strongest clock buffer.
 - A project check whose miss stands in `signoff/pending` under its own key prints it as open and does not fail
   its target, as the sign-off tool treats its own rows (`check-pending-bad`).
 
-Run 26 (runs/26-plan-slots-and-reset-cones.rst) built this RTL from synthesis to GDS in the working checkout,
-through the route-repair stage, and `make signoff SIGNOFF_ARGS=--record` then ran both sign-off branches at
-commit `f895ad1`, which the later commits change only in documents and in `signoff/pending`. Neither build is
-signed off:
+Run 27 (runs/27-antenna-repair.rst) laid this RTL out again with the antenna repair moved onto the final
+global routes. `make signoff SIGNOFF_ARGS=--record` ran from a clean clone with an empty build folder, from
+commit `2ea4c4c`; the clone was fast-forwarded to `9bba99c`, which changes only `eco/eco.tcl` and
+`eco/fixes.tcl`, during the frozen build's route repair and before the ECO.
 
-- Frozen build: SIGNOFF FAIL, 26 checks passed. Lock, the function group, routing (0 violations), LVS, the
-  kit's DRC deck, slack in every mode and corner (+0.129 ns setup, +0.055 ns hold), clocks and IR drop passed,
-  and no pin is over the slew limit. It failed on four nets over the antenna ratio on met3, three of them clock
-  nets, and on the electrical check only because run 25's pending row for a slew pin no longer named a
-  failure. With the rows corrected, the antenna and electrical checks alone gave antenna OPEN and electrical
-  PASS. The power goal stands open at 112.20 mW.
-- ECO build: SIGNOFF FAIL, 27 checks passed, among them routing, the kit's DRC deck, LVS, slack (+0.027 ns
-  setup, +0.045 ns hold with the update's Liberty and extraction) and the frozen comparison (0.038% of the
-  cells changed, in one session). It fails the same four antenna nets and 29 slew pins at ss with the update's
-  extraction (worst 0.780 ns at a coefficient bank's `din0[12]`), and the power goal stands open at 114.07 mW.
-
-`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `f681979`, which holds this RTL and
-bench. The commits after it change the route-repair and ECO scripts, the Makefile's route-repair rule and
-documents, none of which CI's steps run, and CI has not been run on them.
-
-The route-repair stage met its first miss in this run: the detailed-route stage's antenna rounds left 92 pins
-over the slew limit on extracted wires (run 25's frozen build had one), and the stage's round mended all of
-them. It could not mend the antenna nets, because `repair_antennas` crashes (SIGSEGV) on this database after
-the round, and it passes over nets that already have diodes. Since the global route left overflow and routed
-every net again, this run had no global-route diodes, and detailed routing found 635 nets over the ratio.
+- Frozen build: **SIGNOFF OPEN**, 28 checks passed, among them lock, the function group, routing, the kit's DRC
+  deck, LVS, antenna (no net over the ratio), electrical (no pin over a limit), slack in every mode and corner
+  (+0.151 ns setup, +0.050 ns hold) and clocks. Only the power goal is open, at 112.29 mW against 110.
+- ECO build: the round moved one slow clock net's far load behind a new clock buffer and changed 0.03% of the
+  cells. A partial sign-off (`--only antenna,electrical,slack,clocks`) of the same database in the working
+  checkout passed all four groups (+0.057 ns setup, +0.055 ns hold with the update's Liberty and extraction).
+  The clean clone's whole ECO sign-off run and the project checks on both databases had not ended when this
+  commit was made, so the ECO build is not signed off.
+- Every database of the clone that was compared (tree, global route, detailed route, final, ECO) is byte for
+  byte the working checkout's, where the same stages ran first.
+- `check-clock_targets` on the frozen database: spread 1.031 ns, open. The project's other checks were not run
+  on run 27's databases.
+- `make handoff` and `make handoff-eco` wrote every view of both databases in the working checkout, and each
+  view passed its check (23 checks a build).
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout. The
 ECO build is that database moved onto the kit update (no delay cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0
 cells, no `buf_16` or `inv_16`, and 12% more capacitance per unit length on met1 to met4) by the scripted round of
 `make eco`, which repairs on the update's Liberty and extraction and reroutes only the nets it changes.
-`make handoff` and `make handoff-eco` write each build's views; they were not run for run 26.
+`make handoff` and `make handoff-eco` write each build's views.
+
+`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `f681979`, which holds this RTL and
+bench. The later commits change the global-route and later stages, the ECO scripts and documents, none of which
+CI's steps run, and CI has not been run on them.
+
+Scripts that the current layout no longer runs stay in the tree, outside the build and CI:
+`flow/lib/route_repair_antenna.tcl`, the route repair's separate antenna session, ran at commit `f895ad1`
+(run 26), where `repair_antennas` crashed in it.
 
 ## RTL freeze
 
@@ -142,46 +148,43 @@ figures are estimates, as are power and IR drop, which count each SRAM at its st
 
 The next release keeps the function, outline, pins and macros and brings down the clock insertion and the power.
 Runs 23 and 25 are release runs, whose frozen builds were signed off in full and failed as above. Run 26 carries
-the RTL change at `29a3f60` and the route-repair stage, and was signed off in the working checkout.
+the RTL change at `29a3f60` and the route-repair stage, and was signed off in the working checkout. Run 27 lays
+the same RTL out with the antenna repair on the final global routes; its column gives the clean clone's frozen
+build.
 
-| Target | Limit | Release 1.0 (run 19) | Run 23, frozen build (`dffbbc2`) | Run 25, frozen build (`f1f2cf2`) | Run 26, frozen build (`f895ad1`) |
-| --- | --- | --- | --- | --- | --- |
-| `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.109 ns | 3.087 ns | met (goal at most 3.5 ns) |
-| same at tt and ff | given to the top | 2.712, 1.812 ns | 1.736, 1.149 ns | 1.725, 1.141 ns | not read in this run |
-| spread of register arrivals at ss, delayed group aside (`check-clock_targets`) | at most 0.5 ns | 1.553 ns | 0.922 ns (mean 3.261 ns on the check's extraction) | 0.959 ns (mean 3.238 ns on the check's extraction) | 1.034 ns (mean 3.205 ns on the check's extraction) |
-| `hclk` mean arrival at ss | at most 0.985 ns | 0.983 ns | 0.948 ns | 0.943 ns | met (goal at most 0.985 ns) |
-| power on the workload (estimate, SRAMs at 5 mW) | at most 110 mW | 119.6 mW | 112.39 mW | 112.33 mW | 112.20 mW |
-| clock and sequential groups of that power |  | 18.4, 19.4 mW | 13.6, 17.2 mW | 13.6, 17.2 mW | not read in this run |
-| delay cells in the final database | 0 | 260 | 0 | 0 | 0 |
-| pins over the slew limit at ss | 0 | 0 | 2 (SRAM input buffers) | 1 (end of a 443 um wire) | 0 |
-| routing and deck violations | 0 | 0, 0 | 35 met3 spacing, 27 m3.2 | 0, 0 | 0, 0 |
-| setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.216, +0.035 ns | +0.182, +0.039 ns | +0.129, +0.055 ns |
-| static IR drop (estimate) | 3% | 0.81% | 0.80% | 0.80% | 0.80% (VSS), 0.75% (VDD) |
-| ECO build | signed off | SIGNOFF PASS | clock nets left open, not timed | SIGNOFF OPEN at `c627b68`: 29 passed, power 114.22 mW open | SIGNOFF FAIL: 27 passed, 4 antenna nets and 29 slew pins, 114.07 mW open |
+| Target | Limit | Release 1.0 (run 19) | Run 23, frozen build (`dffbbc2`) | Run 25, frozen build (`f1f2cf2`) | Run 26, frozen build (`f895ad1`) || Run 27, frozen build (`2ea4c4c`) |
+| --- | --- | --- | --- | --- | --- | --- |
+| `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.109 ns | 3.087 ns | met (goal at most 3.5 ns) | 3.075 ns |
+| same at tt and ff | given to the top | 2.712, 1.812 ns | 1.736, 1.149 ns | 1.725, 1.141 ns | not read in this run | 1.718, 1.137 ns |
+| spread of register arrivals at ss, delayed group aside (`check-clock_targets`) | at most 0.5 ns | 1.553 ns | 0.922 ns (mean 3.261 ns on the check's extraction) | 0.959 ns (mean 3.238 ns on the check's extraction) | 1.034 ns (mean 3.205 ns on the check's extraction) | 1.031 ns (mean 3.225 ns on the check's extraction) |
+| `hclk` mean arrival at ss | at most 0.985 ns | 0.983 ns | 0.948 ns | 0.943 ns | met (goal at most 0.985 ns) | 0.946 ns |
+| power on the workload (estimate, SRAMs at 5 mW) | at most 110 mW | 119.6 mW | 112.39 mW | 112.33 mW | 112.20 mW | 112.29 mW |
+| clock and sequential groups of that power |  | 18.4, 19.4 mW | 13.6, 17.2 mW | 13.6, 17.2 mW | not read in this run | not read in this run |
+| delay cells in the final database | 0 | 260 | 0 | 0 | 0 | 0 |
+| pins over the slew limit at ss | 0 | 0 | 2 (SRAM input buffers) | 1 (end of a 443 um wire) | 0 | 0 |
+| routing and deck violations | 0 | 0, 0 | 35 met3 spacing, 27 m3.2 | 0, 0 | 0, 0 | 0, 0 |
+| setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.216, +0.035 ns | +0.182, +0.039 ns | +0.129, +0.055 ns | +0.151, +0.050 ns |
+| static IR drop (estimate) | 3% | 0.81% | 0.80% | 0.80% | 0.80% (VSS), 0.75% (VDD) | 0.81% (VSS), 0.75% (VDD) |
+| ECO build | signed off | SIGNOFF PASS | clock nets left open, not timed | SIGNOFF OPEN at `c627b68`: 29 passed, power 114.22 mW open | SIGNOFF FAIL: 27 passed, 4 antenna nets and 29 slew pins, 114.07 mW open | not signed off in full: antenna, electrical, slack and clocks pass (+0.057, +0.055 ns), 0.03% of cells changed |
 
 ## Open items
 
 Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commit these are open, and
 `signoff/pending` lists each sign-off failure with its figure:
 
-- Antenna, both builds: four nets over the ratio on met3 (`chador_dif:antenna`, `chador_dif_eco:antenna`),
-  three of them clock nets on the double-width rule. The incremental global route left overflow, so every net
-  was routed again without global-route diodes, and `repair_antennas` passes over nets that already have
-  diodes (GRT-0243) and crashed (SIGSEGV in `dbInst::getBBox`) in every session after the route-repair round.
-  Antenna repair after the second global route, in a session of its own, is the next step; in one session
-  with the routes it stopped on EST-0104 in run 22.
-- Slew, ECO build: 29 pins over 0.75 ns at ss with the update's extraction, worst 0.780 ns
-  (`chador_dif_eco:electrical`). The ECO's repair left them on its estimates too, on nets whose drivers are
-  gates, which `mend_slow_wires` does not swap.
+- ECO build: the clean clone's whole sign-off run of run 27's ECO database, and the project checks on both of
+  its databases (bar `check-clock_targets` on the frozen one), did not end before this commit. The ECO build is
+  not signed off, and its power figure was not read.
 - `clk_core`'s register arrivals spread over 0.5 ns without the delayed group after three attempts
-  (`clock_targets`, 1.034 ns in run 26, after 0.922 and 0.959 ns in runs 23 and 25).
-- Power on the workload is over the 110 mW goal in both builds (112.20 and 114.07 mW), after four
-  means (the tree, synthesis clock gates, `repair_timing -recover_power` and area mapping, the last two
-  rejected). A carry-save first stage in the multipliers, an RTL change, is untried.
-- The ECO round stopped on DRT-1231 on run 24's and run 25's builds; a new session with the named net routed
-  afresh passed there. Run 26's ECO round needed one session.
-- The hand-off views were not written for run 26's builds, `make signoff` has not been run from a clean
-  checkout at this commit, and there is no release 1.1.
+  (`clock_targets`, 0.922, 0.959, 1.034 and 1.031 ns in runs 23, 25, 26 and 27). Run 27 keeps run 26's tree
+  stage, so the spread stays over run 25's 0.959 ns; no attempt on the tree was made in run 27.
+- Power on the workload is over the 110 mW goal in both builds, after four means (the tree, synthesis clock
+  gates, `repair_timing -recover_power` and area mapping, the last two rejected). A carry-save first stage in
+  the multipliers, an RTL change, is untried.
+- A routing session after detailed routing stops on DRT-1231 (no access point on a register's reset pin that it
+  did not change) in the route repair and in the ECO on runs 24 to 27; a new session with the named net routed
+  afresh passes. The cause is not known.
+- Release 1.1 is not named.
 - Review rows U3 to U7, U11, U12, U15, U16 and U18 to U20 in doc/design_review.rst are open or partly fixed.
 - The synthesized netlist has 92,899 cells, 1.24 times the corrected plan of about 75,000 and under the
   ceiling of 114,000 (runs/01-synthesis.rst).
