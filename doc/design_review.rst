@@ -281,7 +281,17 @@ Each finding below is a concrete case worked through the plan against the requir
      - Run 26's layout had four nets over the antenna ratio in both builds and 29 slow pins in the ECO build. The repair's incremental global route left overflow, the full route that cleared it got no antenna repair, and the detailed-route stage's rounds met 635 nets; ``repair_antennas`` then passed over nets that already had diodes and crashed (SIGSEGV in ``dbInst::getBBox``) after the route-repair round, and the flow passed the unrepaired database on.
      - serious
      - Fixed in the flow. The global-route stage repairs the antennas on a full route of the repaired placement in a session of its own, and repairs slew and capacitance for the diodes in a third session (in the same session as a full route, ``repair_design`` stopped with EST-0104). The crash came from diode names: ``repair_antennas`` names a new diode ``ANTENNA_<count+1>``, which was taken once the route repair had removed diodes, so ``renumber_diodes`` keeps the names dense. The route repair and the ECO run their antenna rounds again, and a failed round fails the stage. ``mend_slow_wires`` also swaps gate drivers for a stronger drive.
-     - Sign-off's antenna and electrical checks on both builds of run 27 (runs/27-antenna-repair.rst); ``make eco-antenna-bad``.
+     - Sign-off's antenna and electrical checks on both builds of run 28, one ``make signoff`` from a clean clone (runs/28-clean-clone-signoff.rst); ``make eco-antenna-bad``.
+   * - V9
+     - The tree builder leaves a register now and then on a net that drives its own leaf buffers, a level above its neighbours. On run 28's tree 24 such registers were ``clk_core``'s earliest, 2.99 to 3.07 ns at ss against 3.196 ns for 1% of the registers (estimates).
+     - minor
+     - Fixed in the tree stage at ``e325b3a``. ``lower_stray_registers`` moves each onto the nearest leaf below the same buffer, and ``pad_early_leaves`` puts a ``clkbuf_4`` ahead of a leaf that still arrives more than 0.02 ns before that 1% arrival. Not yet laid out through sign-off.
+     - Run 29's tree, global-route and detailed-route stages (runs/29-tree-spread.rst).
+   * - V10
+     - The ECO's split of a slow clock net (``split_slow_clock_nets``) puts a ``clkbuf_8`` ahead of the farthest load. On run 28's ECO build that load was a leaf buffer of FIR pair 2's host read capture registers, whose register then arrived at 4.301 ns at ss against 3.782 ns for the next, and the ECO build's spread rose to 1.468 ns (run 26: 1.083 ns).
+     - moderate
+     - Open. The load can hang on the nearest clock net of the same level, about 500 um away, without a new level.
+     - ``check-clock_targets`` on the ECO database (runs/28-clean-clone-signoff.rst).
    * - W1
      - A change of plan that applied while an earlier change still waited for its seeding round, up to three rounds, replaced the earlier change, which was then never seeded. The notches ran on the old plan's seeds and state until the later change's round.
      - serious

@@ -387,3 +387,23 @@ tree. The records give the cause and the fix.
      - 0 routing, 0 deck (frozen)
      - 816,796
      - frozen SIGNOFF OPEN, 28 passed, power 112.29 mW open; 0 antenna nets; ECO partial sign-off passes antenna, electrical, slack, clocks; clean clone's ECO sign-off not ended
+   * - 28-clean-clone-signoff
+     - ``9a9d04d``, clean clone
+     - one ``make signoff SIGNOFF_ARGS=--record`` from synthesis, hand-off views of both builds
+     - +0.151 frozen, +0.057 ECO (extracted)
+     - 0
+     - +0.050
+     - 0
+     - 0 routing, 0 deck (both builds)
+     - 816,796
+     - frozen SIGNOFF OPEN, 28 passed; ECO SIGNOFF OPEN, 29 passed; power 112.29 and 114.16 mW open; spread 1.031 and 1.468 ns listed
+   * - 29-tree-spread
+     - ``e325b3a``, working checkout
+     - tree, global route and detailed route on run 28's placement
+     - not extracted
+     -
+     - not extracted
+     - 0
+     - 0 routing; deck not run
+     - 773,285 at the tree
+     - trial, not signed off: spread 0.832 ns at the tree and 0.913 ns at global route (estimates), 0.816 ns extracted after detailed routing; one antenna net left for route repair

@@ -12,7 +12,7 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ![routed layout](runs/layout.png)
 
-Final layout of the frozen build, run 27 at commit `2ea4c4c`: SRAMs in grey, logic in blue, clock cells in red (`make picture`).
+Final layout of the frozen build, run 28 at commit `9a9d04d` (the same picture as run 27's): SRAMs in grey, logic in blue, clock cells in red (`make picture`).
 
 ## Status
 
@@ -50,25 +50,31 @@ changes the frozen build, but not its outline, pins or macros:
 - A project check whose miss stands in `signoff/pending` under its own key prints it as open and does not fail
   its target, as the sign-off tool treats its own rows (`check-pending-bad`).
 
-Run 27 (runs/27-antenna-repair.rst) laid this RTL out again with the antenna repair moved onto the final
-global routes. `make signoff SIGNOFF_ARGS=--record` ran from a clean clone with an empty build folder, from
-commit `2ea4c4c`; the clone was fast-forwarded to `9bba99c`, which changes only `eco/eco.tcl` and
-`eco/fixes.tcl`, during the frozen build's route repair and before the ECO.
+Run 28 (runs/28-clean-clone-signoff.rst) is one `make signoff SIGNOFF_ARGS=--record` call in a fresh clone
+of commit `9a9d04d` with an empty build folder, from synthesis to the checks of the ECO database, with no
+change to the clone during the call. `make` exited 0.
 
 - Frozen build: **SIGNOFF OPEN**, 28 checks passed, among them lock, the function group, routing, the kit's DRC
   deck, LVS, antenna (no net over the ratio), electrical (no pin over a limit), slack in every mode and corner
   (+0.151 ns setup, +0.050 ns hold) and clocks. Only the power goal is open, at 112.29 mW against 110.
-- ECO build: the round moved one slow clock net's far load behind a new clock buffer and changed 0.03% of the
-  cells. A partial sign-off (`--only antenna,electrical,slack,clocks`) of the same database in the working
-  checkout passed all four groups (+0.057 ns setup, +0.055 ns hold with the update's Liberty and extraction).
-  The clean clone's whole ECO sign-off run and the project checks on both databases had not ended when this
-  commit was made, so the ECO build is not signed off.
-- Every database of the clone that was compared (tree, global route, detailed route, final, ECO) is byte for
-  byte the working checkout's, where the same stages ran first.
-- `check-clock_targets` on the frozen database: spread 1.031 ns, open. The project's other checks were not run
-  on run 27's databases.
-- `make handoff` and `make handoff-eco` wrote every view of both databases in the working checkout, and each
-  view passed its check (23 checks a build).
+- ECO build: **SIGNOFF OPEN**, 29 checks passed with the update's Liberty and extraction (+0.057 ns setup,
+  +0.055 ns hold, no net over the antenna ratio, no pin over a limit, 0.03% of the cells changed). Only the power
+  goal is open, at 114.16 mW.
+- Every project check passed on both databases and failed on its bad input. `check-clock_targets` printed its
+  listed miss as open: a spread of 1.031 ns on the frozen database and 1.468 ns on the ECO database.
+- `make handoff` and `make handoff-eco` wrote every view of both databases in the clone, and each view passed
+  its check (23 checks a build) and failed it on its bad input (`make handoff-bad`, `make handoff-eco-bad`).
+
+Neither build is signed off, because the power goal is open in both. Both spreads are over run 25's 0.959 ns.
+The ECO build's spread is set by one register, a host read capture register of FIR pair 2, which the ECO's
+split of a slow clock net put 0.52 ns after every other register (see Open items).
+
+Since commit `e325b3a` the tree stage differs from run 28's. Registers that the tree builder left on a
+net above their leaves join the nearest leaf, and the eight earliest leaves get a `clkbuf_4` ahead of them. Run
+29 (runs/29-tree-spread.rst) laid this out in the working checkout on run 28's placement through detailed
+routing, but not through the ECO or sign-off. On its detailed-routed database, before route repair,
+`check-clock_targets` measured a spread of 0.816 ns (2.931 to 3.746 ns, mean 3.247 ns), against run 28's
+1.031 ns.
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout. The
 ECO build is that database moved onto the kit update (no delay cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0
@@ -148,11 +154,11 @@ figures are estimates, as are power and IR drop, which count each SRAM at its st
 
 The next release keeps the function, outline, pins and macros and brings down the clock insertion and the power.
 Runs 23 and 25 are release runs, whose frozen builds were signed off in full and failed as above. Run 26 carries
-the RTL change at `29a3f60` and the route-repair stage, and was signed off in the working checkout. Run 27 lays
-the same RTL out with the antenna repair on the final global routes; its column gives the clean clone's frozen
-build.
+the RTL change at `29a3f60` and the route-repair stage, and was signed off in the working checkout. Run 28 lays
+the same RTL out with the antenna repair on the final global routes, from a clean clone, and gave run 27's
+figures.
 
-| Target | Limit | Release 1.0 (run 19) | Run 23, frozen build (`dffbbc2`) | Run 25, frozen build (`f1f2cf2`) | Run 26, frozen build (`f895ad1`) || Run 27, frozen build (`2ea4c4c`) |
+| Target | Limit | Release 1.0 (run 19) | Run 23, frozen build (`dffbbc2`) | Run 25, frozen build (`f1f2cf2`) | Run 26, frozen build (`f895ad1`) | Run 28, frozen build (`9a9d04d`) |
 | --- | --- | --- | --- | --- | --- | --- |
 | `clk_core` mean register arrival at ss (sign-off) | at most 3.5 ns | 4.800 ns | 3.109 ns | 3.087 ns | met (goal at most 3.5 ns) | 3.075 ns |
 | same at tt and ff | given to the top | 2.712, 1.812 ns | 1.736, 1.149 ns | 1.725, 1.141 ns | not read in this run | 1.718, 1.137 ns |
@@ -165,24 +171,26 @@ build.
 | routing and deck violations | 0 | 0, 0 | 35 met3 spacing, 27 m3.2 | 0, 0 | 0, 0 | 0, 0 |
 | setup at ss, hold (worst corner) | at least 0 | +0.250, +0.034 ns | +0.216, +0.035 ns | +0.182, +0.039 ns | +0.129, +0.055 ns | +0.151, +0.050 ns |
 | static IR drop (estimate) | 3% | 0.81% | 0.80% | 0.80% | 0.80% (VSS), 0.75% (VDD) | 0.81% (VSS), 0.75% (VDD) |
-| ECO build | signed off | SIGNOFF PASS | clock nets left open, not timed | SIGNOFF OPEN at `c627b68`: 29 passed, power 114.22 mW open | SIGNOFF FAIL: 27 passed, 4 antenna nets and 29 slew pins, 114.07 mW open | not signed off in full: antenna, electrical, slack and clocks pass (+0.057, +0.055 ns), 0.03% of cells changed |
+| ECO build | signed off | SIGNOFF PASS | clock nets left open, not timed | SIGNOFF OPEN at `c627b68`: 29 passed, power 114.22 mW open | SIGNOFF FAIL: 27 passed, 4 antenna nets and 29 slew pins, 114.07 mW open | SIGNOFF OPEN: 29 passed, power 114.16 mW open; +0.057, +0.055 ns; spread 1.468 ns (`check-clock_targets`) |
 
 ## Open items
 
 Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commit these are open, and
 `signoff/pending` lists each sign-off failure with its figure:
 
-- ECO build: the clean clone's whole sign-off run of run 27's ECO database, and the project checks on both of
-  its databases (bar `check-clock_targets` on the frozen one), did not end before this commit. The ECO build is
-  not signed off, and its power figure was not read.
-- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group after three attempts
-  (`clock_targets`, 0.922, 0.959, 1.034 and 1.031 ns in runs 23, 25, 26 and 27). Run 27 keeps run 26's tree
-  stage, so the spread stays over run 25's 0.959 ns; no attempt on the tree was made in run 27.
+- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group (`clock_targets`): 0.922, 0.959,
+  1.034 and 1.031 ns on the frozen builds of runs 23, 25, 26 and 28, and 1.468 ns on run 28's ECO build, against
+  run 26's 1.083 ns there. The tree stage at this commit gave 0.816 ns on run 29's detailed-routed database
+  (not signed off). The latest registers are FIR pair 2's host read capture
+  registers, whose gate's subtree has one level more than the other host read gates' and drives leaf buffers
+  up to 1,600 um away. In the ECO build the split of that subtree's slow net puts a `clkbuf_8` ahead of the
+  farthest leaf buffer, and its one register arrives at 4.301 ns against 3.782 ns for the next. Hanging that
+  leaf buffer on the nearest net of the same level, about 500 um away, in place of the new buffer is the next step.
 - Power on the workload is over the 110 mW goal in both builds, after four means (the tree, synthesis clock
   gates, `repair_timing -recover_power` and area mapping, the last two rejected). A carry-save first stage in
   the multipliers, an RTL change, is untried.
 - A routing session after detailed routing stops on DRT-1231 (no access point on a register's reset pin that it
-  did not change) in the route repair and in the ECO on runs 24 to 27; a new session with the named net routed
+  did not change) in the route repair and in the ECO on runs 24 to 28; a new session with the named net routed
   afresh passes. The cause is not known.
 - Release 1.1 is not named.
 - Review rows U3 to U7, U11, U12, U15, U16 and U18 to U20 in doc/design_review.rst are open or partly fixed.
