@@ -283,7 +283,7 @@ Each finding below is a concrete case worked through the plan against the requir
      - Fixed in the flow. The global-route stage repairs the antennas on a full route of the repaired placement in a session of its own, and repairs slew and capacitance for the diodes in a third session (in the same session as a full route, ``repair_design`` stopped with EST-0104). The crash came from diode names: ``repair_antennas`` names a new diode ``ANTENNA_<count+1>``, which was taken once the route repair had removed diodes, so ``renumber_diodes`` keeps the names dense. The route repair and the ECO run their antenna rounds again, and a failed round fails the stage. ``mend_slow_wires`` also swaps gate drivers for a stronger drive.
      - Sign-off's antenna and electrical checks on both builds of run 28, one ``make signoff`` from a clean clone (runs/28-clean-clone-signoff.rst); ``make eco-antenna-bad``.
    * - V9
-     - The tree builder leaves a register now and then on a net that drives its own leaf buffers, a level above its neighbours. On run 28's tree 24 such registers were ``clk_core``'s earliest, 2.99 to 3.07 ns at ss against 3.196 ns for 1% of the registers (estimates).
+     - The tree builder leaves a register now and then on a net that drives its own leaf buffers, a level above its neighbours. On run 28's tree 24 registers sat on such nets, and the earliest seven of them were ``clk_core``'s earliest registers, 2.99 to 3.07 ns at ss against 3.196 ns for 1% of the registers (estimates).
      - minor
      - Fixed in the tree stage at ``e325b3a``. ``lower_stray_registers`` moves each onto the nearest leaf below the same buffer, and ``pad_early_leaves`` puts a ``clkbuf_4`` ahead of a leaf that still arrives more than 0.02 ns before that 1% arrival. Not yet laid out through sign-off.
      - Run 29's tree, global-route and detailed-route stages (runs/29-tree-spread.rst).

@@ -14,9 +14,10 @@ spread lie outside the bulk of the registers (1% of them by 3.196 ns, 99% by 3.6
 .. code-block:: text
 
    earliest  2.993 ns  u_front.u_nco_mixer.table_sample[11], alone on clknet_3_2__leaf_clk_core_branch_1_0_net,
-                       which drives six clock leaf buffers; 24 such registers in all, 2.99 to 3.07 ns
+                       which drives six clock leaf buffers; 24 registers sat on such nets, the earliest
+                       seven at 2.99 to 3.07 ns
    latest    4.006 ns  u_fir.gen_pair[2].u_pair.host_read_data[1], below the pair's host read gate: gate,
-                       four levels of clkbuf_16 (1/2/4 buffers) and 23 clkbuf_8 leaf buffers for 32 registers;
+                       three levels of clkbuf_16 (1, 2 and 4 buffers) and 23 clkbuf_8 leaf buffers for 32 registers;
                        clknet_2_2_0 drives six leaf buffers up to 1,186 um away (0.83 ns at ss)
 
 The tree builder leaves a register now and then on a net that drives its own leaf buffers, one level above its
@@ -72,7 +73,9 @@ Flow
 The stages up to detailed placement are run 28's databases, copied into the working build. The tree and
 global-route stages ran by make with the scripts of ``e325b3a``, bar one comment in ``clock_tree.tcl`` that was
 written while they ran. That comment changed the stage keys, so the detailed-route stage ran by its script
-(``openroad flow/lib/detail_route.tcl``) rather than by make. The final stage, the ECO and sign-off were not run.
+(``openroad flow/lib/detail_route.tcl``) rather than by make, and the keys were then written afresh with dates
+before the databases so that make ran the route-repair and final stages alone. The GDS, the ECO and the whole
+sign-off were not run.
 
 .. code-block:: text
 
@@ -82,6 +85,12 @@ written while they ran. That comment changed the stage keys, so the detailed-rou
                    (run 28: -0.106, +0.020 ns)
    detailed route  0 router violations; 299 nets over the antenna ratio, then 13, 3 and 1 after three rounds
                    (run 28: 309, 11, 0)
+   route repair    extracted: ss clk_core setup +0.069 ns, hold +0.261 ns; ff clk_core hold +0.013 ns; 0 slew
+                   or capacitance pins; 1 net over the antenna ratio (run 28: +0.151 ns, ff hold -0.003 ns on
+                   one endpoint, 0 antenna nets)
+   round           1 resized, 12 hold buffers; first session stopped on DRT-1231 at u_regs.run_stamp[4]'s reset
+                   pin, the second routed: 0 router violations, 0 antenna nets after one round; ECO_COMPARE PASS,
+                   0.01% of 103,414 standard cells changed
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +106,8 @@ written while they ran. That comment changed the stage keys, so the detailed-rou
      - 3.114 to 4.027 ns, spread 0.913 ns
    * - detailed route, extracted (``check-clock_targets``)
      - 1.031 ns on the final database
-     - 2.931 to 3.746 ns, spread 0.816 ns, mean 3.247 ns (before route repair)
+     - 2.931 to 3.746 ns, spread 0.816 ns before route repair; 2.931 to 3.744 ns, spread 0.813 ns, mean
+       3.247 ns on the final database
    * - mean arrival, tree stage
      - 3.404 ns
      - 3.404 ns
@@ -111,9 +121,25 @@ written while they ran. That comment changed the stage keys, so the detailed-rou
      1% of the others by 2.974 ns, 99% by 3.535 ns
    CLOCK_TARGETS FAIL: spread 0.816 ns over 0.500 ns
 
+A partial sign-off of the final database (``signoff run signoff/chador_dif.toml --only
+antenna,electrical,slack,clocks`` with its own output folder) passed all four groups:
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL chador_dif (not signed off): 4 passed
+   slack       setup +0.068 ns at ss, hold +0.051 ns at ff (run 28: +0.151, +0.050 ns)
+   clocks      clk_core mean 3.096 ns at ss, 1.732 ns at tt, 1.146 ns at ff; port registers 0.347 ns from
+               the mean; hclk 0.949 ns
+   electrical  0 pins over; worst slew at ss 0.431 ns, worst SRAM read-data load 18.1 fF
+   antenna     0 nets
+
+Setup is 0.083 ns less than run 28's. The worst path, ``u_fir.gen_pair[0].u_pair.coefficient_word[2]`` to a
+partial-product register of lane A, was not read further.
+
 Open
 ----
 
 - FIR pair 2's host read capture registers still arrive last, and the ECO build puts the one behind its split
   clock net later still (4.301 ns in run 28's ECO build).
-- Route repair, the ECO and both sign-off runs of this tree are not run.
+- The GDS, the ECO and both whole sign-off runs of this tree are not run, and its power was not read; the tree
+  adds eight ``clkbuf_4`` to run 28's.

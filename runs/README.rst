@@ -399,11 +399,11 @@ tree. The records give the cause and the fix.
      - frozen SIGNOFF OPEN, 28 passed; ECO SIGNOFF OPEN, 29 passed; power 112.29 and 114.16 mW open; spread 1.031 and 1.468 ns listed
    * - 29-tree-spread
      - ``e325b3a``, working checkout
-     - tree, global route and detailed route on run 28's placement
-     - not extracted
-     -
-     - not extracted
+     - tree to final database on run 28's placement, partial sign-off
+     - +0.068 (extracted)
      - 0
-     - 0 routing; deck not run
+     - +0.051
+     - 0
+     - 0 router violations; deck not run
      - 773,285 at the tree
-     - trial, not signed off: spread 0.832 ns at the tree and 0.913 ns at global route (estimates), 0.816 ns extracted after detailed routing; one antenna net left for route repair
+     - trial, not signed off: spread 0.832 ns at the tree and 0.913 ns at global route (estimates), 0.813 ns extracted on the final database; antenna, electrical, slack and clocks pass

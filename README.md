@@ -72,9 +72,10 @@ split of a slow clock net put 0.52 ns after every other register (see Open items
 Since commit `e325b3a` the tree stage differs from run 28's. Registers that the tree builder left on a
 net above their leaves join the nearest leaf, and the eight earliest leaves get a `clkbuf_4` ahead of them. Run
 29 (runs/29-tree-spread.rst) laid this out in the working checkout on run 28's placement through detailed
-routing, but not through the ECO or sign-off. On its detailed-routed database, before route repair,
-`check-clock_targets` measured a spread of 0.816 ns (2.931 to 3.746 ns, mean 3.247 ns), against run 28's
-1.031 ns.
+and route repair to the final database, but not through the GDS, the ECO or a whole sign-off run. On its final
+database `check-clock_targets` measured a spread of 0.813 ns (2.931 to 3.744 ns, mean 3.247 ns), against run
+28's 1.031 ns, and a partial sign-off (antenna, electrical, slack, clocks) passed at +0.068 ns setup and
++0.051 ns hold.
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout. The
 ECO build is that database moved onto the kit update (no delay cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0
@@ -82,9 +83,8 @@ cells, no `buf_16` or `inv_16`, and 12% more capacitance per unit length on met1
 `make eco`, which repairs on the update's Liberty and extraction and reroutes only the nets it changes.
 `make handoff` and `make handoff-eco` write each build's views.
 
-`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `f681979`, which holds this RTL and
-bench. The later commits change the global-route and later stages, the ECO scripts and documents, none of which
-CI's steps run, and CI has not been run on them.
+`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `8d81e8e`, in about 18 minutes. Later
+commits change only documents and run records.
 
 Scripts that the current layout no longer runs stay in the tree, outside the build and CI:
 `flow/lib/route_repair_antenna.tcl`, the route repair's separate antenna session, ran at commit `f895ad1`
@@ -180,8 +180,8 @@ Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commi
 
 - `clk_core`'s register arrivals spread over 0.5 ns without the delayed group (`clock_targets`): 0.922, 0.959,
   1.034 and 1.031 ns on the frozen builds of runs 23, 25, 26 and 28, and 1.468 ns on run 28's ECO build, against
-  run 26's 1.083 ns there. The tree stage at this commit gave 0.816 ns on run 29's detailed-routed database
-  (not signed off). The latest registers are FIR pair 2's host read capture
+  run 26's 1.083 ns there. The tree stage at this commit gave 0.813 ns on run 29's final database (not signed
+  off). The latest registers are FIR pair 2's host read capture
   registers, whose gate's subtree has one level more than the other host read gates' and drives leaf buffers
   up to 1,600 um away. In the ECO build the split of that subtree's slow net puts a `clkbuf_8` ahead of the
   farthest leaf buffer, and its one register arrives at 4.301 ns against 3.782 ns for the next. Hanging that
