@@ -285,13 +285,28 @@ Each finding below is a concrete case worked through the plan against the requir
    * - V9
      - The tree builder leaves a register now and then on a net that drives its own leaf buffers, a level above its neighbours. On run 28's tree 24 registers sat on such nets, and the earliest seven of them were ``clk_core``'s earliest registers, 2.99 to 3.07 ns at ss against 3.196 ns for 1% of the registers (estimates).
      - minor
-     - Fixed in the tree stage at ``e325b3a``. ``lower_stray_registers`` moves each onto the nearest leaf below the same buffer, and ``pad_early_leaves`` puts a ``clkbuf_4`` ahead of a leaf that still arrives more than 0.02 ns before that 1% arrival. Not yet laid out through sign-off.
-     - Run 29's tree, global-route and detailed-route stages (runs/29-tree-spread.rst).
+     - Open. ``lower_stray_registers`` and ``pad_early_leaves`` (``e325b3a``) and the early-leaf step-down (``e5edffa``, row V11) closed the spread to 0.812 ns on run 31's frozen build, which then failed sign-off on setup, and were reverted with the ECO's changes of runs 30 and 31.
+     - Runs 29 and 31 (runs/29-tree-spread.rst, runs/31-clean-clone-signoff.rst).
    * - V10
      - The ECO's split of a slow clock net (``split_slow_clock_nets``) puts a ``clkbuf_8`` ahead of the farthest load. On run 28's ECO build that load was a leaf buffer of FIR pair 2's host read capture registers, whose register then arrived at 4.301 ns at ss against 3.782 ns for the next, and the ECO build's spread rose to 1.468 ns (run 26: 1.083 ns).
      - moderate
-     - Open. The load can hang on the nearest clock net of the same level, about 500 um away, without a new level.
-     - ``check-clock_targets`` on the ECO database (runs/28-clean-clone-signoff.rst).
+     - Open. Moving the far load to the nearest clock net of the same depth (``b2d7157``) gave a spread of 0.814 ns on run 29's database, but on run 31's it left that net at 0.778 ns against the 0.75 ns slew limit (0.707 ns predicted) and one of the moved registers 0.510 ns after the mean port-register arrival; it was reverted. A move needs a margin on the predicted slew, or a net whose own far load does not already set its slew.
+     - ``check-clock_targets`` and sign-off on the ECO database (runs/30-eco-move-and-leaf-step-down.rst, runs/31-clean-clone-signoff.rst).
+   * - V11
+     - The tree stage's steps for V9 raised the frozen build's power to 112.51 mW on run 29's final database, against 112.29 mW on run 28's, all of it in clock buffers, because the leaf nets that the lowered registers joined were regrouped with more buffers.
+     - moderate
+     - Open with V9. Stepping the early leaf buffers down a size (``e5edffa``) gave 112.07 mW on run 31's frozen build; reverted with the rest.
+     - Runs 30 and 31.
+   * - V12
+     - The ECO round's ``repair_timing`` crashed (SIGSEGV in ``grt::GlobalRouter::addDirtyNet``) at its first setup move on run 31's route-repair database, where every net had wires because ``repair_design`` had changed none. On such a database ``repair_timing`` takes detailed-routing parasitics and rebuilds the nets it changes from the global router's routes, which the round's session does not hold. Run 28's rounds met no setup move on such a database.
+     - serious
+     - Open. ``design_is_routed`` answering no during the round's repair (``100358a``) let run 31's round run; reverted with the rest, since it would change the parasitics on which run 28's route-repair round sized its hold buffers.
+     - Run 31's route repair (runs/31-clean-clone-signoff.rst).
+   * - V13
+     - The route repair runs one round and does not extract again after it. On run 31 the round's estimates read +0.061 ns where sign-off's extraction gave -0.041 ns on the same FIR lane path, and the ECO round's +0.063 ns read -0.256 ns.
+     - serious
+     - Open. The stage and the ECO should extract after the round and run another while an endpoint fails.
+     - Run 31 (runs/31-clean-clone-signoff.rst).
    * - W1
      - A change of plan that applied while an earlier change still waited for its seeding round, up to three rounds, replaced the earlier change, which was then never seeded. The notches ran on the old plan's seeds and state until the later change's round.
      - serious

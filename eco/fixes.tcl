@@ -2,11 +2,11 @@
 
 # pins over a limit, from OpenSTA's own check report
 # kind: slew or capacitance. Every line of the report's table must parse, or the round stops.
-proc limit_violator_rows {kind} {
+proc limit_violators {kind} {
     sta::redirect_string_begin
     report_check_types -max_$kind -violators -no_line_splits
     set text [sta::redirect_string_end]
-    set rows {}
+    set pins {}
     set in_table 0
     foreach line [split $text \n] {
         if {[string trim $line] eq "" || [string match "max *" $line] || [string match "Pin *" $line]} continue
@@ -15,16 +15,12 @@ proc limit_violator_rows {kind} {
             continue
         }
         if {!$in_table} continue
-        if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin limit]} {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
             error "unparsed line in the $kind check report: $line"
         }
-        lappend rows [list $pin $limit]
+        lappend pins $pin
     }
-    return $rows
-}
-
-proc limit_violators {kind} {
-    return [lsort -unique [lmap row [limit_violator_rows $kind] {lindex $row 0}]]
+    return [lsort -unique $pins]
 }
 
 # the worst load on a net at a corner, in fF, from report_net
@@ -178,178 +174,34 @@ proc mend_slow_wires {stronger} {
 
 # slow pins on clock nets
 # repair_design leaves clock nets alone, and a clock net whose driver is already the strongest clock buffer
-# cannot be swapped. On the frozen database the net clknet_2_2_0 of FIR pair 2's host clock, a clkbuf_16
-# driving six leaf buffers over 1,600 um with 21 diodes, is under the slew limit with the kit's capacitance
-# and over it with the update's. While such a net stays over the limit, its load farthest from the driver
-# moves, up to three loads a net, with the diodes within 20 um of it, which guard its gate.
-# The load moves to another net of the same tree at the same depth (the same root, the same number of
-# buffers above it) whose nearest pin lies nearer to it than any other pin of its own net, when that net
-# stays under the limit. Where no such net serves, the load goes behind a new clock buffer halfway to its
-# driver, which adds a buffer level to its registers' clock.
-# A changed net has only a placement estimate until it is routed, and on clock nets that estimate read up to
-# 30% over the extracted load. Each net's slew is therefore judged from its extracted load and worst slew
-# before the change, with the change in estimated load added and the slew scaled by the load.
-
-# the root of a clock net and its depth: the first net above it, walking back through buffers, whose driver
-# is not a buffer (a clock gate or a port), and the number of buffers on the way
-proc clock_net_root {net} {
-    set depth 0
-    while {$depth < 64} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]]} break
-        set input ""
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set input [$iterm getNet]
-            }
-        }
-        if {$input eq ""} break
-        set net $input
-        incr depth
-    }
-    return [list [$net getId] $depth]
-}
-
-# the distance in um from (x, y) to a net's nearest pin that is neither a diode nor in the list skipped,
-# and that pin
-proc nearest_pin_distance {net x y {skipped {}}} {
-    set nearest -1
-    foreach iterm [$net getITerms] {
-        if {$iterm in $skipped || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} continue
-        lassign [$iterm getAvgXY] -> pin_x pin_y
-        set d [ord::dbu_to_microns [expr {abs($pin_x - $x) + abs($pin_y - $y)}]]
-        if {$nearest < 0 || $d < $nearest} {
-            set nearest $d
-            set pin $iterm
-        }
-    }
-    if {$nearest < 0} {
-        return {}
-    }
-    return [list $nearest $pin]
-}
-
-proc iterm_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# OpenSTA's net of a database net, found through its driver's pin
-proc sta_net {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [get_nets -of_objects [iterm_pin $iterm]]
-        }
-    }
-    error "clock net [$net getName] has no driver"
-}
-
-# a clock net's state before the change: extracted load (fF), worst slew at its pins (ns), and estimated
-# load (fF); the net keeps the estimate
-proc clock_net_base {net} {
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        set slew [get_property [iterm_pin $iterm] slew_max]
-        if {$slew > $worst} {
-            set worst $slew
-        }
-    }
-    set extracted [net_load_ff [$net getName] ss]
-    est::estimate_parasitic_net [sta_net $net]
-    return [list $extracted $worst [net_load_ff [$net getName] ss]]
-}
-
-# the slew that a net's extracted wires would give after the change, from its base and its estimate now
-proc clock_net_slew {net base} {
-    lassign $base extracted worst estimated
-    est::estimate_parasitic_net [sta_net $net]
-    set load [expr {$extracted + [net_load_ff [$net getName] ss] - $estimated}]
-    return [expr {$worst * $load / $extracted}]
-}
-
-proc move_iterms {iterms net} {
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-}
-
-# moves a clock load and its diodes (iterms, the load first) from net to the nearest net of the same root
-# and depth, and returns that net, or "" where none is nearer than the load's own net or that net would be
-# over the slew limit. The moved pins get guides around them and the new net's nearest pin on met1 to met4,
-# since the routing that follows keeps each changed net's old guides.
-proc move_clock_load {net iterms slew_limit} {
-    set block [ord::get_db_block]
-    set load [lindex $iterms 0]
-    lassign [$load getAvgXY] -> x y
-    set own [nearest_pin_distance $net $x $y $iterms]
-    if {$own eq ""} {
-        return ""
-    }
-    set root [clock_net_root $net]
-    set best ""
-    foreach other [$block getNets] {
-        if {$other eq $net || [$other getSigType] ne "CLOCK" || [$other isSpecial]} continue
-        if {[clock_net_root $other] ne $root} continue
-        set near [nearest_pin_distance $other $x $y]
-        if {$near ne "" && ($best eq "" || [lindex $near 0] < [lindex $best 0])} {
-            set best [list {*}$near $other]
-        }
-    }
-    set load_name [[$load getInst] getName]
-    if {$best eq "" || [lindex $best 0] >= [lindex $own 0]} {
-        puts [format "clock load %s: no net of the same root and depth nearer than its own net's pin at %.1f um" \
-            $load_name [lindex $own 0]]
-        return ""
-    }
-    lassign $best distance near_pin target
-    set base [clock_net_base $target]
-    move_iterms $iterms $target
-    set slew [clock_net_slew $target $base]
-    if {$slew > $slew_limit} {
-        puts [format "clock load %s: %s would reach %.3f ns with it" $load_name [$target getName] $slew]
-        move_iterms $iterms $net
-        est::estimate_parasitic_net [sta_net $target]
-        return ""
-    }
-    set box [gcell_box_around [lmap iterm [concat $iterms [list $near_pin]] {$iterm getBBox}]]
-    foreach name {met1 met2 met3 met4} {
-        set layer [[ord::get_db_tech] findLayer $name]
-        odb::dbGuide_create $target $layer $layer $box 0
-    }
-    puts [format "clock load %s moved to %s, %.1f um from its pin %s (%.1f um from its own net's), %.3f ns there" \
-        $load_name [$target getName] $distance [[$near_pin getInst] getName] [lindex $own 0] $slew]
-    return $target
-}
-
+# cannot be swapped. On run 27's frozen database the net clknet_2_2_0 of FIR pair 2's host clock, a clkbuf_16
+# driving six leaf buffers spread over 1,600 um with 13 diodes, was under the slew limit with the kit's
+# capacitance and over it at 19 pins (its diodes and leaf buffers) with the update's. While a pin of such a
+# net stays over the limit, its load farthest from the driver is moved behind a new clock buffer halfway
+# between the two, up to three loads a net; the timing repair that follows sees the delay it adds. The
+# diodes within 20 um of the moved load guard its gate and move with it: left behind, ten of them kept the
+# whole wire to the far load on the net, which read 0.84 ns after three such moves.
 proc split_slow_clock_nets {buffer {limit 3}} {
     set block [ord::get_db_block]
     set nets {}
-    set slew_limit 1e9
-    foreach row [limit_violator_rows slew] {
-        lassign $row pin_name pin_limit
+    foreach pin_name [limit_violators slew] {
         set iterm [$block findITerm $pin_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         if {[[$iterm getNet] getSigType] eq "CLOCK"} {
             dict set nets [[$iterm getNet] getId] [$iterm getNet]
-            set slew_limit [expr {min($slew_limit, $pin_limit)}]
         }
     }
-    if {[dict size $nets]} {
-        puts "clock nets over the slew limit: [dict size $nets], limit $slew_limit ns"
-    }
     set split 0
-    set reparented 0
     dict for {id net} $nets {
-        set base [clock_net_base $net]
         for {set count 0} {$count < $limit} {incr count} {
-            set slew [clock_net_slew $net $base]
-            puts [format "clock net %s: %.3f ns from its extracted wires" [$net getName] $slew]
-            if {$slew <= $slew_limit} break
+            set over 0
+            foreach pin_name [limit_violators slew] {
+                set iterm [$block findITerm $pin_name]
+                if {$iterm ne "NULL" && [$iterm getNet] eq $net} {
+                    set over 1
+                }
+            }
+            if {!$over} break
             set driver ""
             set loads {}
             foreach iterm [$net getITerms] {
@@ -377,20 +229,14 @@ proc split_slow_clock_nets {buffer {limit 3}} {
             lassign [$farthest getAvgXY] -> x y
             set pin_name "[[$farthest getInst] getName]/[[$farthest getMTerm] getName]"
             set moved [get_pins $pin_name]
-            set moved_iterms [list $farthest]
+            set diodes 0
             foreach iterm [$net getITerms] {
                 if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} continue
                 lassign [$iterm getAvgXY] -> diode_x diode_y
                 if {[ord::dbu_to_microns [expr {abs($diode_x - $x) + abs($diode_y - $y)}]] <= 20.0} {
-                    set moved [concat $moved [iterm_pin $iterm]]
-                    lappend moved_iterms $iterm
+                    set moved [concat $moved [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+                    incr diodes
                 }
-            }
-            set diodes [expr {[llength $moved_iterms] - 1}]
-            if {[move_clock_load $net $moved_iterms $slew_limit] ne ""} {
-                puts "clock net [$net getName]: $pin_name, [ord::dbu_to_microns $distance] um from the driver, and $diodes diodes moved to a net of the same depth"
-                incr reparented
-                continue
             }
             insert_buffer -load_pins $moved -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
                 -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
@@ -399,11 +245,8 @@ proc split_slow_clock_nets {buffer {limit 3}} {
             incr split
         }
     }
-    # The nets' estimates were set without a timing update.
-    sta::delays_invalid
-    puts "clock loads moved to nets of the same depth: $reparented"
     puts "clock loads moved behind new clock buffers: $split"
-    return [expr {$split + $reparented}]
+    return $split
 }
 
 # guides for nets that have neither wires nor guides
@@ -443,11 +286,6 @@ proc guide_source {net new_insts} {
 }
 
 proc gcell_box {net} {
-    return [gcell_box_around [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]]
-}
-
-# the gcells that cover a list of boxes
-proc gcell_box_around {boxes} {
     set block [ord::get_db_block]
     set grid [$block getGCellGrid]
     set die [$block getDieArea]
@@ -455,7 +293,7 @@ proc gcell_box_around {boxes} {
     set y0 [$die yMax]
     set x1 [$die xMin]
     set y1 [$die yMin]
-    foreach box $boxes {
+    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
         set x0 [expr {min($x0, [$box xMin])}]
         set y0 [expr {min($y0, [$box yMin])}]
         set x1 [expr {max($x1, [$box xMax])}]

@@ -407,3 +407,23 @@ tree. The records give the cause and the fix.
      - 0 router violations; deck not run
      - 773,285 at the tree
      - trial, not signed off: spread 0.832 ns at the tree and 0.913 ns at global route (estimates), 0.813 ns extracted on the final database; antenna, electrical, slack and clocks pass
+   * - 30-eco-move-and-leaf-step-down
+     - ECO ``b2d7157``, tree ``e5edffa``; working checkout
+     - ECO on run 29's final database with partial sign-off; tree stage on run 29's trunk database
+     - +0.006 ECO (extracted)
+     - 0
+     - +0.052 ECO
+     - not run
+     - 0 router violations (ECO); deck not run
+     - not read
+     - trial, not signed off: run 29's frozen power 112.51 mW; ECO spread 0.814 ns, antenna, electrical, slack and clocks pass; tree-stage clock power 15.22 against 15.72 mW (comparison only)
+   * - 31-clean-clone-signoff
+     - ``e5edffa``, then ``100358a`` from the route repair on; clean clone
+     - ``make signoff SIGNOFF_ARGS=--record`` from synthesis, stopped by a crash in the route repair, called again after the fix
+     - -0.041 frozen, -0.256 ECO (extracted)
+     - -0.041 frozen
+     - +0.051 frozen
+     - 0
+     - 0 routing (frozen); 12 slew pins (ECO)
+     - 815,970
+     - frozen SIGNOFF FAIL on slack (spread 0.812 ns, power 112.07 mW); ECO SIGNOFF FAIL on electrical, slack and clocks; changes reverted

@@ -69,13 +69,12 @@ Neither build is signed off, because the power goal is open in both. Both spread
 The ECO build's spread is set by one register, a host read capture register of FIR pair 2, which the ECO's
 split of a slow clock net put 0.52 ns after every other register (see Open items).
 
-Since commit `e325b3a` the tree stage differs from run 28's. Registers that the tree builder left on a
-net above their leaves join the nearest leaf, and the eight earliest leaves get a `clkbuf_4` ahead of them. Run
-29 (runs/29-tree-spread.rst) laid this out in the working checkout on run 28's placement through detailed
-and route repair to the final database, but not through the GDS, the ECO or a whole sign-off run. On its final
-database `check-clock_targets` measured a spread of 0.813 ns (2.931 to 3.744 ns, mean 3.247 ns), against run
-28's 1.031 ns, and a partial sign-off (antenna, electrical, slack, clocks) passed at +0.068 ns setup and
-+0.051 ns hold.
+The flow, constraint, RTL and sign-off configuration files at this commit are those of run 28's commit
+`9a9d04d`; `make signoff` has not been run again at this commit. Runs 29 to 31 laid out changes to the tree
+stage and the ECO, which were then reverted together (runs/31-clean-clone-signoff.rst). Run 31, from a clean
+clone, closed the frozen build's spread to 0.812 ns and its power to 112.07 mW, but its frozen build failed
+sign-off on setup (−0.041 ns on one FIR lane path after the route repair) and its ECO build on slew (12 pins on
+one clock net, worst 0.778 ns), setup (−0.256 ns) and port skew (0.510 ns), all of which run 28 passed.
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout. The
 ECO build is that database moved onto the kit update (no delay cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0
@@ -83,8 +82,8 @@ cells, no `buf_16` or `inv_16`, and 12% more capacitance per unit length on met1
 `make eco`, which repairs on the update's Liberty and extraction and reroutes only the nets it changes.
 `make handoff` and `make handoff-eco` write each build's views.
 
-`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `8d81e8e`, in about 18 minutes. Later
-commits change only documents and run records.
+`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `8d81e8e`, in about 18 minutes. The
+files that it runs (the function group and the flow through scan stitching) are the same at this commit.
 
 Scripts that the current layout no longer runs stay in the tree, outside the build and CI:
 `flow/lib/route_repair_antenna.tcl`, the route repair's separate antenna session, ran at commit `f895ad1`
@@ -178,17 +177,21 @@ figures.
 Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commit these are open, and
 `signoff/pending` lists each sign-off failure with its figure:
 
-- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group (`clock_targets`): 0.922, 0.959,
-  1.034 and 1.031 ns on the frozen builds of runs 23, 25, 26 and 28, and 1.468 ns on run 28's ECO build, against
-  run 26's 1.083 ns there. The tree stage at this commit gave 0.813 ns on run 29's final database (not signed
-  off). The latest registers are FIR pair 2's host read capture
-  registers, whose gate's subtree has one level more than the other host read gates' and drives leaf buffers
-  up to 1,600 um away. In the ECO build the split of that subtree's slow net puts a `clkbuf_8` ahead of the
-  farthest leaf buffer, and its one register arrives at 4.301 ns against 3.782 ns for the next. Hanging that
-  leaf buffer on the nearest net of the same level, about 500 um away, in place of the new buffer is the next step.
-- Power on the workload is over the 110 mW goal in both builds, after four means (the tree, synthesis clock
-  gates, `repair_timing -recover_power` and area mapping, the last two rejected). A carry-save first stage in
-  the multipliers, an RTL change, is untried.
+- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group (`clock_targets`): 1.031 ns on
+  run 28's frozen build and 1.468 ns on its ECO build, over run 25's 0.959 ns. The latest registers are FIR
+  pair 2's host read capture registers, whose gate's subtree drives leaf buffers up to 1,600 um away; in the
+  ECO build the split of that subtree's slow net puts a `clkbuf_8` ahead of the farthest leaf buffer, and its
+  one register arrives at 4.301 ns against 3.782 ns for the next (review row V10). The tree-stage changes of
+  runs 29 to 31 gave 0.812 ns on run 31's frozen build and were reverted because that build failed setup
+  (review rows V9, V11, V13); moving the far leaf buffer to the neighbouring net of the same depth gave
+  0.814 ns on run 29's database and broke the slew limit on run 31's (V10).
+- The route repair and the ECO judge their round on placement estimates for the nets it changes and do not
+  extract again after it; on run 31 that hid misses of 0.10 and 0.32 ns on one FIR lane path (review row V13).
+  The ECO round's `repair_timing` crashes when every net has wires at its start (review row V12); run 28's
+  rounds did not meet that case.
+- Power on the workload is over the 110 mW goal in both builds, after five means (the tree, synthesis clock
+  gates, `repair_timing -recover_power`, area mapping and smaller early leaf buffers, the last three rejected or
+  reverted). A carry-save first stage in the multipliers, an RTL change, is untried.
 - A routing session after detailed routing stops on DRT-1231 (no access point on a register's reset pin that it
   did not change) in the route repair and in the ECO on runs 24 to 28; a new session with the named net routed
   afresh passes. The cause is not known.
