@@ -65,8 +65,18 @@ ECO build, ``signoff/chador_dif_eco.toml``: **SIGNOFF FAIL** on electrical, slac
    FAIL  clocks      port_skew/func/ss_100C_1v60/clk_core: 0.50972 ns (at most 0.5),
                      u_fir.gen_pair[2].u_pair.host_read_data[17] at 3.718 ns, mean 3.208 ns
 
-``check-clock_targets`` on the frozen database: 6,414 registers without the delayed group, 2.930 to 3.742 ns,
-spread 0.812 ns (run 28: 1.031 ns), mean 3.237 ns.
+ECO figures: power_mw=113.95 (run 28: 114.16), setup_slack_ns=-0.25578. The ECO sign-off reports 26 passed,
+failed: slack, clocks, electrical, open: goals.
+
+``check-clock_targets`` without the delayed group (6,414 registers):
+
+.. code-block:: text
+
+   frozen database, kit's rules     2.930 to 3.742 ns, spread 0.812 ns, mean 3.237 ns (run 28: 1.031 ns)
+   ECO database, update's rules     3.049 to 3.892 ns, spread 0.843 ns, mean 3.365 ns (run 28: 1.468 ns)
+
+The project's checks and their bad inputs ran on both databases after the sign-off runs, and both check
+targets exited 0; the ECO round and its comparison passed. ``make`` exited 2 on the two sign-off verdicts.
 
 Causes
 ------

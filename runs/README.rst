@@ -426,4 +426,4 @@ tree. The records give the cause and the fix.
      - 0
      - 0 routing (frozen); 12 slew pins (ECO)
      - 815,970
-     - frozen SIGNOFF FAIL on slack (spread 0.812 ns, power 112.07 mW); ECO SIGNOFF FAIL on electrical, slack and clocks; changes reverted
+     - frozen SIGNOFF FAIL on slack (spread 0.812 ns, power 112.07 mW); ECO SIGNOFF FAIL on electrical, slack and clocks (spread 0.843 ns, power 113.95 mW); changes reverted

@@ -82,8 +82,8 @@ cells, no `buf_16` or `inv_16`, and 12% more capacitance per unit length on met1
 `make eco`, which repairs on the update's Liberty and extraction and reroutes only the nets it changes.
 `make handoff` and `make handoff-eco` write each build's views.
 
-`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `8d81e8e`, in about 18 minutes. The
-files that it runs (the function group and the flow through scan stitching) are the same at this commit.
+`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `923e89c`, in about 20 minutes. Later
+commits change only documents and run records.
 
 Scripts that the current layout no longer runs stay in the tree, outside the build and CI:
 `flow/lib/route_repair_antenna.tcl`, the route repair's separate antenna session, ran at commit `f895ad1`
