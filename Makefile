@@ -226,6 +226,7 @@ signoff-early: $(FLOW_OUT)/3_2_scan.odb
 # floorplan targets
 .PHONY: ci
 ci: signoff-function
+	$(MAKE) check-bench_faults check-bench_faults-bad
 	$(MAKE) scan
 	$(MAKE) stage-check stage-check-bad
 	$(MAKE) signoff-early

@@ -75,7 +75,7 @@
       "+test=plan_change,plan_pairs",
       "+test=valid_bits",
       "+test=profile_change",
-      "+test=saturation",
+      "+test=saturation,notch_rails",
       "+test=loops",
       "+test=resets +seed=2",
       "+test=host +seed=3"

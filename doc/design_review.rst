@@ -1,7 +1,7 @@
 Design review
 =============
 
-Each finding below is a concrete case worked through the plan against the requirements. Rows R1 to R13 come from the first reading and S1 to S3 from a second one, and each of them was fixed in the specification before the RTL was written. Rows T1 to T10 take the two-cycle host read of SRAM port 0 through the RTL, the constraints and the port-0 read check, with E the edge at which a macro samples the read, as in :doc:`interface`. Rows U1 to U20 come from a reading of the release 1.1 clock tree plan before it was built, against corners, scan shift, the SRAM half-cycle read, the gates' enables and the deliberate skew, rows V1 to V6 take the findings of the release 1.0 review, and row W1 takes two changes of plan that wait for their seeding rounds at the same time. Their fix begins with Stands when nothing must change, and with Open when a change is still due. The last column names the testbench run (``test=...``), the check or the flow step that shows the case.
+Each finding below is a concrete case worked through the plan against the requirements. Rows R1 to R13 come from the first reading and S1 to S3 from a second one, and each of them was fixed in the specification before the RTL was written. Rows T1 to T10 take the two-cycle host read of SRAM port 0 through the RTL, the constraints and the port-0 read check, with E the edge at which a macro samples the read, as in :doc:`interface`. Rows U1 to U20 come from a reading of the release 1.1 clock tree plan before it was built, against corners, scan shift, the SRAM half-cycle read, the gates' enables and the deliberate skew, rows V1 to V6 take the findings of the release 1.0 review and V7 to V13 those of later layout runs, row W1 takes two changes of plan that wait for their seeding rounds at the same time, and row X1 a one-line RTL fault that no bench entry saw. Their fix begins with Stands when nothing must change, and with Open when a change is still due. The last column names the testbench run (``test=...``), the check or the flow step that shows the case.
 
 .. list-table::
    :header-rows: 1
@@ -312,3 +312,8 @@ Each finding below is a concrete case worked through the plan against the requir
      - serious
      - Fixed. The seeder keeps a slot for each of the next eight rounds, and a change marks the slot of its own round, so every change is seeded in its round and a later change for the same round replaces the plan in that slot. The model follows the same rule.
      - ``test=plan_change,plan_pairs`` runs five pairs of changes, one, two and three rounds apart and two pairs in the same round, each pair with one staged and one untimed change, and compares every output with the model.
+   * - X1
+     - The notch's 16-bit saturation returning ``16'h8001`` at the negative rail passed every bench entry. Of the case files, only ``saturation`` drove the notch into a rail, and its later stages clip those samples again (its FIR amplifies about 14.6 times), so no output changed; the reference model with the same fault gives the same 996 outputs.
+     - moderate
+     - Fixed in the bench. Case ``notch_rails`` runs the notch into both rails with every later stage at unity, so that its clipped outputs reach ``bb_i`` and ``bb_q`` unchanged; it joins the ``saturation`` entry. No RTL changed.
+     - ``test=saturation,notch_rails`` compares all 374 outputs of ``notch_rails`` with the model and reads ``STATUS``; ``make check-bench_faults`` plants the fault in a copy of the RTL and sees 209 mismatches, and ``make check-bench_faults-bad`` fails on a comment-only patch.

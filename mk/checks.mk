@@ -13,7 +13,7 @@ CHECK_SCAN_DB ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_2_
 CHECK_RCX_RULES ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 CHECK_NAMES := reset_x macro_inputs banned_cells floorplan_targets hold_share clock_report clock_targets rcx_rules scan_shift \
-    shift_d_pins port0_read
+    shift_d_pins port0_read bench_faults
 
 .PHONY: checks checks-bad $(addprefix check-,$(CHECK_NAMES)) $(addsuffix -bad,$(addprefix check-,$(CHECK_NAMES))) \
     check-floorplan_targets-ci check-floorplan_targets-bad-ci check-hold_share-fabricated rcx-timing
@@ -146,6 +146,19 @@ check-port0_read-bad: | $(CHECKS_OUT)
 	    $(CHECK_RUN) PORT0_READ 1800 $(CHECKS_OUT)/port0_read_bad/$$name.log \
 	        scripts/check_port0_read.sh $(CHECKS_OUT)/port0_read_bad/$$name $$patch || status=1; \
 	done; exit $$status
+
+# one-line RTL faults that the bench must see at the ports of chador_dif, each with the bench entry and case
+# that see it. The bad case changes only a comment, which no entry can see.
+BENCH_FAULT_ENTRY := "+test=saturation,notch_rails" notch_rails
+
+check-bench_faults: | $(CHECKS_OUT)
+	$(CHECK_RUN) BENCH_FAULT 900 $(CHECKS_OUT)/bench_faults/notch_low_rail.log scripts/check_bench_fault.sh \
+	    $(CHECKS_OUT)/bench_faults/notch_low_rail tests/cases/fault_notch_low_rail.patch $(BENCH_FAULT_ENTRY)
+
+check-bench_faults-bad: | $(CHECKS_OUT)
+	$(EXPECT_FAIL) "the bench passed with fault_comment_only.patch" $(CHECK_RUN) BENCH_FAULT 900 \
+	    $(CHECKS_OUT)/bench_faults/comment_only.log scripts/check_bench_fault.sh \
+	    $(CHECKS_OUT)/bench_faults/comment_only tests/cases/fault_comment_only.patch $(BENCH_FAULT_ENTRY)
 
 # clock trees
 # The bad case clocks one ADC capture register through eight extra buffers.

@@ -308,7 +308,24 @@ def loops():
     return case
 
 
-CASES = [workload, latency, agc_fast, asym, plan_change, plan_pairs, valid_bits, profile_change, saturation, loops]
+def notch_rails():
+    case = Case("notch_rails")
+    # with the mixer at DC, Q = -2 I from the corrector's phase term alone, so that the channels reach
+    # opposite rails at once, Q deep into them and I only at the tone's peaks
+    case.write(IQ_INIT, 0x8000 << 16, "IQ_INIT")
+    case.profile(0, IDENTITY)
+    case.plan(0, [1 << 31 | 0x8000])
+
+    # a notch half a turn from DC with K = 0 adds the previous input to each sample, so a full-scale square
+    # wave drives it into both rails; the FIR and the output stage pass its outputs unchanged to bb_i and bb_q
+    tone = if_samples(3000, 0.0, [(1.3e6, 300, 0.0)], seed=23)
+    case.samples = [min(max(value + (2047 if n // 250 % 2 else -2048), -2048), 2047) for n, value in enumerate(tone)]
+    case.events = [(0, ctrl(flags=NOTCH_ON))]
+    return case
+
+
+CASES = [workload, latency, agc_fast, asym, plan_change, plan_pairs, valid_bits, profile_change, saturation,
+         notch_rails, loops]
 
 
 def main():

@@ -1448,6 +1448,8 @@ module chador_dif_tb;
     if (name == "saturation") begin
       for (int index = 0; index < 3; index++) check_sticky_bit(name, 1 << index);
     end
+    // only the notch clips in this case, so of the saturation and rail bits only notch_sat is set
+    if (name == "notch_rails") host_check(ADDRESS_STATUS, 32'h4, 32'hF);
   endtask
 
   logic [15:0] register_address[$];
@@ -2414,7 +2416,8 @@ module chador_dif_tb;
 
   initial forever begin
     wait (test_started);
-    if (test_name inside {"plan_change", "plan_pairs", "valid_bits", "profile_change", "saturation", "loops"}) begin
+    if (test_name inside {"plan_change", "plan_pairs", "valid_bits", "profile_change", "saturation", "notch_rails",
+                          "loops"}) begin
       test_case(test_name);
       test_finished = 1;
     end
@@ -2472,7 +2475,7 @@ module chador_dif_tb;
     foreach (test_list[index]) begin
       test_name = test_list[index];
       if (!(test_name inside {"workload", "latency", "agc", "host", "resets", "plan_change", "plan_pairs", "valid_bits",
-                              "profile_change", "saturation", "loops"})) begin
+                              "profile_change", "saturation", "notch_rails", "loops"})) begin
         fail($sformatf("unknown test '%s'", test_name));
         break;
       end

@@ -231,6 +231,8 @@ It checks the tools, then runs `make ci`, which took 24 minutes on a shared mach
    keep-outs, pin sides, routing layers, banned cells), and its bad input, a database with one macro turned, which
    must fail.
 
+Between steps 1 and 2 it runs `make check-bench_faults` and its bad input (see Checks).
+
 ## Building
 
 | Target | Result |
@@ -261,7 +263,9 @@ register that drives an SRAM input or lies in the enable or data cone of one (`c
 clock skew, insertion delay and port-register arrival (`check-clock_report`), `clk_core`'s mean arrival and
 spread at ss on extracted wires (`check-clock_targets`), the update's extraction rules and the
 slow-corner timing with them (`check-rcx_rules`, `rcx-timing`), a shift through every scan chain
-(`check-scan_shift`), the proof behind the shift mode's hold cut to functional D pins (`check-shift_d_pins`), and the order of port-0 host reads behind their multicycle (`check-port0_read`). `make signoff` runs them on the
+(`check-scan_shift`), the proof behind the shift mode's hold cut to functional D pins (`check-shift_d_pins`), the order of port-0 host reads behind their multicycle (`check-port0_read`), and one-line RTL faults that the bench must
+see at the block's ports (`check-bench_faults`: each patch in `tests/cases/fault_*.patch` applied to a copy of the
+RTL must fail its bench entry with output mismatches of its case; the bad input changes only a comment). `make signoff` runs them on the
 frozen database and again on the ECO database, together with the ECO's comparison with its start (`eco-check`:
 outline, pins, macros, taps and grid unchanged, no banned cell, under 5% of cells changed) and the kit update's
 Liberty and extraction checks (`kit-update-bad`). Flat timing across a hierarchy does not apply, because the
