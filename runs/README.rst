@@ -427,3 +427,13 @@ tree. The records give the cause and the fix.
      - 0 routing (frozen); 12 slew pins (ECO)
      - 815,970
      - frozen SIGNOFF FAIL on slack (spread 0.812 ns, power 112.07 mW); ECO SIGNOFF FAIL on electrical, slack and clocks (spread 0.843 ns, power 113.95 mW); changes reverted
+   * - 32-notch-rails-case
+     - ``0f120cb``
+     - bench, coverage, mutants; gate-level simulation of the synthesized netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - 12 entries pass with case ``notch_rails``, 99.84% lines, 99.86% branches, 29 of 30 and 18 of 20 mutants; the notch's negative-rail fault changes 209 outputs

@@ -69,8 +69,12 @@ Neither build is signed off, because the power goal is open in both. Both spread
 The ECO build's spread is set by one register, a host read capture register of FIR pair 2, which the ECO's
 split of a slow clock net put 0.52 ns after every other register (see Open items).
 
-The flow, constraint, RTL and sign-off configuration files at this commit are those of run 28's commit
-`9a9d04d`; `make signoff` has not been run again at this commit. Runs 29 to 31 laid out changes to the tree
+The flow, constraint and RTL files at this commit are those of run 28's commit `9a9d04d`; `make signoff` has
+not been run again at this commit. The bench has one case more since (run 32, runs/32-notch-rails-case.rst):
+`notch_rails`, in the `saturation` entry, shows a fault of the notch's negative rail at the ports, and
+`make check-bench_faults` plants that fault in a copy of the RTL. At `0f120cb` the function group passed with
+it (99.84% of lines, 99.86% of branches, mutants 29 of 30 and 18 of 20), and every entry passed on the
+synthesized netlist; the final netlist was not simulated with it. Runs 29 to 31 laid out changes to the tree
 stage and the ECO, which were then reverted together (runs/31-clean-clone-signoff.rst). Run 31, from a clean
 clone, closed the frozen build's spread to 0.812 ns and its power to 112.07 mW, but its frozen build failed
 sign-off on setup (−0.041 ns on one FIR lane path after the route repair) and its ECO build on slew (12 pins on
