@@ -86,8 +86,9 @@ cells, no `buf_16` or `inv_16`, and 12% more capacitance per unit length on met1
 `make eco`, which repairs on the update's Liberty and extraction and reroutes only the nets it changes.
 `make handoff` and `make handoff-eco` write each build's views.
 
-`.ci/run` passed (rc 0) with an empty HOME from a clean clone of commit `923e89c`, in about 20 minutes. Later
-commits change only documents and run records.
+`.ci/run` passed with an empty HOME from a clean clone of commit `0f120cb`, in 36 minutes, with
+`check-bench_faults` and its bad input among its steps. The later commits change only documents and run
+records.
 
 Scripts that the current layout no longer runs stay in the tree, outside the build and CI:
 `flow/lib/route_repair_antenna.tcl`, the route repair's separate antenna session, ran at commit `f895ad1`
@@ -223,7 +224,7 @@ The flow reads the kit's and platform's files in place and copies none of them i
 
     .ci/run
 
-It checks the tools, then runs `make ci`, which took 24 minutes on a shared machine before coverage joined it:
+It checks the tools, then runs `make ci`, which took 36 minutes at `0f120cb`:
 
 1. `signoff run signoff/chador_dif.toml --only lock,design,bench,coverage,mutants` (the twelve testbench runs,
    coverage and the mutant draw).
