@@ -26,6 +26,10 @@ set clock_driver_feeders 5
 # (run 22's trial).
 set clock_balance_share 0.85
 set clock_balance_tolerance 0.15
+# Leaves more than 0.02 ns before the arrival of 1% of the registers get a clkbuf_4 ahead of them. On run
+# 29's tree these were eight leaves of 28 registers, at 3.10 to 3.16 ns against 3.19 ns (estimates at ss).
+set clock_early_share 0.01
+set clock_early_tolerance 0.02
 
 # useful skew
 # The restart and run bits cross the die from the register block into the output stage's beat logic,

@@ -201,3 +201,56 @@ proc balance_clock_groups {share tolerance buffer skewed} {
     }
     puts "clock balance buffers: $padded"
 }
+
+# Leaf nets whose registers arrive more than tolerance before the arrival that share of the registers
+# reach get a clock buffer ahead of their driver, up to two, so that a few early leaves of a shallow tap
+# do not set clk_core's spread. Leaves behind the skewed pins are left alone.
+proc pad_early_leaves {share tolerance buffer skewed} {
+    set late {}
+    foreach pin $skewed {
+        lassign [split $pin /] name
+        foreach register [clock_registers_below [[ord::get_db_block] findInst $name]] {
+            dict set late $register 1
+        }
+    }
+    set leaves {}
+    set arrivals {}
+    foreach inst [clock_tree_buffers] {
+        set net [[driver_pin_of $inst] getNet]
+        if {$net eq "NULL"} continue
+        set registers {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![is_register_clock_pin $iterm] || [[[$iterm getInst] getMaster] isBlock]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $late $name]} continue
+            set pin [get_pins $name]
+            if {[lsearch [lmap clock [get_property $pin clocks] {get_name $clock}] $::core_clock] < 0} continue
+            lappend registers $name
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        if {[llength $registers]} {
+            lappend leaves [list $inst $registers]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [expr {[lindex $arrivals [expr {int($share * ([llength $arrivals] - 1))}]] - $tolerance}]
+    puts [format "early leaves: %d leaves, %d registers, padded below %.3f ns" [llength $leaves] [llength $arrivals] $target]
+    set padded 0
+    foreach leaf $leaves {
+        lassign $leaf inst registers
+        set added 0
+        while {$added < 2} {
+            set earliest [tcl::mathfunc::min {*}[lmap register $registers {get_property [get_pins $register] arrival_max_rise}]]
+            if {$earliest >= $target} break
+            insert_buffer -load_pins [get_pins "[$inst getName]/A"] -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
+                -buffer_name clock_early_buffer -net_name clock_early_net
+            estimate_parasitics -placement
+            incr added
+        }
+        if {$added} {
+            incr padded $added
+            puts [format "  %-60s %4d registers from %.3f ns, %d buffers" [$inst getName] [llength $registers] $earliest $added]
+        }
+    }
+    puts "early leaf buffers: $padded"
+}

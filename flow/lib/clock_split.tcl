@@ -146,3 +146,56 @@ proc buffer_slow_gates {gates limit buffer} {
     }
     puts "clock gates buffered: $added"
 }
+
+proc drives_registers {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && [is_register_clock_pin $iterm]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The tree builder leaves a register now and then on a net that drives its leaf buffers, one level above
+# its neighbours, and such registers were the earliest of clk_core by 0.1 ns. Each joins the nearest leaf
+# net below the same buffer.
+proc lower_stray_registers {} {
+    set moved 0
+    foreach inst [clock_tree_buffers] {
+        set net [[driver_pin_of $inst] getNet]
+        if {$net eq "NULL"} continue
+        set leaves {}
+        set strays {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[is_tree_buffer $load]} {
+                set leaf_net [[driver_pin_of $load] getNet]
+                if {$leaf_net ne "NULL" && [drives_registers $leaf_net]} {
+                    lassign [[driver_pin_of $load] getAvgXY] -> x y
+                    lappend leaves [list $leaf_net $x $y]
+                }
+            } elseif {[is_register_clock_pin $iterm] && ![[$load getMaster] isBlock]} {
+                lappend strays $iterm
+            }
+        }
+        if {![llength $leaves]} continue
+        foreach iterm $strays {
+            lassign [$iterm getAvgXY] -> x y
+            set best {}
+            set best_distance 1e18
+            foreach leaf $leaves {
+                set distance [expr {abs([lindex $leaf 1] - $x) + abs([lindex $leaf 2] - $y)}]
+                if {$distance < $best_distance} {
+                    set best_distance $distance
+                    set best [lindex $leaf 0]
+                }
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            puts [format "  %-60s to %s, %.0f um" [[$iterm getInst] getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+        }
+    }
+    puts "stray registers lowered to leaf nets: $moved"
+}

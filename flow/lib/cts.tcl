@@ -32,6 +32,9 @@ foreach {pin delay} $useful_skew {
 }
 detailed_placement
 estimate_parasitics -placement
+pad_early_leaves $clock_early_share $clock_early_tolerance [lindex $clock_buffer_sizes 0] [dict keys $useful_skew]
+detailed_placement
+estimate_parasitics -placement
 report_clock_latency -clock $core_clock -digits 3
 report_clock_latency -clock $host_clock -digits 3
 report_clock_skew

@@ -35,6 +35,7 @@ clock_tree_synthesis -clk_nets [join [concat $taps $spread [list $host_clock]]] 
     -apply_ndr none -dont_use_dummy_load
 collapse_clock_taps $taps
 center_clock_leaves
+lower_stray_registers
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
