@@ -287,7 +287,7 @@ Clock trees
 
 ``clk_core`` enters at the middle of the west edge, and its registers fill the band between the macro rows. The port drives a ``clkbuf_16`` beside its pin, and that buffer drives the trunk, one span of met3 and met4 to the middle of the registers (the centroid of their clock pins, 1,288 um from the pin in run 21's placement and 1,439 um in run 22's). Four branch drivers, all ``clkbuf_16``, stand together at the end of the trunk. The registers are cut at the median of x and each half at the median of y into four quarters, and each driver takes one quarter. It drives an arm to that quarter's two taps, which cut the quarter again at the median across its longer side, about 500 registers each. The tree builder builds each tap on its own: a ``clkbuf_16`` root at the middle of the tap's registers, H-tree levels, and ``clkbuf_8`` leaves over clusters of up to 16 registers within 75 um. Each leaf buffer then moves to the middle of its registers. The builder now and then leaves a register on a net that drives its leaf buffers, a level above its neighbours, and such a register joins the nearest leaf net below the same buffer.
 
-The 95 clock gates of ``clk_core`` (59 in the RTL and 36 from synthesis, see Clock gating) are placed at the middle of the registers they clock. They hang on gate feeders, ``clkbuf_16`` each serving up to 6 gates within 800 um, and the feeders hang in bunches of up to five within 900 um on gate drivers, ``clkbuf_16`` that stand at the end of the trunk beside the branch drivers. A gated register thus passes a gate driver, a feeder, the gate and its leaf, where a free one passes a branch driver, the tap's root, an H-tree level and its leaf. A gate whose registers span more than 600 um (the host read capture registers) gets a subtree from the tree builder and hangs on a gate driver without a feeder. Every other gate drives a ``clkbuf_8`` among each group of at most 16 registers within 150 um, and a gate that leaves those buffers slower than 0.30 ns at ss gets a ``clkbuf_16`` after it. Port 0 of each SRAM has a gate of its own and is fed in the same way, and the SRAMs' port-1 clock pins join the nearest leaf net. After the tree, each leaf net whose registers still span more than 150 um or whose slowest sink passes 0.18 ns at ss is regrouped the same way, and each group of registers below a tap's root or a gate whose mean arrival lies more than 0.15 ns before the arrival that 85% of the registers reach gets ``clkbuf_4`` stages ahead of its root. A leaf whose earliest register arrives more than 0.02 ns before the arrival that 1% of the registers reach gets up to two ``clkbuf_4`` ahead of its buffer. ``hclk`` has a root buffer at its pin and a tree from the builder over its 95 registers in the north-west zone.
+The 95 clock gates of ``clk_core`` (59 in the RTL and 36 from synthesis, see Clock gating) are placed at the middle of the registers they clock. They hang on gate feeders, ``clkbuf_16`` each serving up to 6 gates within 800 um, and the feeders hang in bunches of up to five within 900 um on gate drivers, ``clkbuf_16`` that stand at the end of the trunk beside the branch drivers. A gated register thus passes a gate driver, a feeder, the gate and its leaf, where a free one passes a branch driver, the tap's root, an H-tree level and its leaf. A gate whose registers span more than 600 um (the host read capture registers) gets a subtree from the tree builder and hangs on a gate driver without a feeder. Every other gate drives a ``clkbuf_8`` among each group of at most 16 registers within 150 um, and a gate that leaves those buffers slower than 0.30 ns at ss gets a ``clkbuf_16`` after it. Port 0 of each SRAM has a gate of its own and is fed in the same way, and the SRAMs' port-1 clock pins join the nearest leaf net. After the tree, each leaf net whose registers still span more than 150 um or whose slowest sink passes 0.18 ns at ss is regrouped the same way, and each group of registers below a tap's root or a gate whose mean arrival lies more than 0.15 ns before the arrival that 85% of the registers reach gets ``clkbuf_4`` stages ahead of its root. Each leaf buffer whose registers all arrive before the arrival that half of the registers reach then steps down a size, to ``clkbuf_4`` at the least, while its registers stay before that arrival and its sinks within 0.18 ns at ss, which saves power and lifts the early part of the spread. A leaf whose earliest register still arrives more than 0.02 ns before the arrival that 1% of the registers reach gets up to two ``clkbuf_4`` ahead of its buffer. ``hclk`` has a root buffer at its pin and a tree from the builder over its 95 registers in the north-west zone.
 
 The plan is derived from the stage delays of the two clock buffers at ss, with the 5% late derate, from their Liberty tables and the extraction's wire values for met3 (0.157 ohm and 0.215 fF per um). Each stage drives the span and the next stage's input (``scripts/clock_budget.py``, which prints the table).
 

@@ -30,6 +30,9 @@ set clock_balance_tolerance 0.15
 # 29's tree these were eight leaves of 28 registers, at 3.10 to 3.16 ns against 3.19 ns (estimates at ss).
 set clock_early_share 0.01
 set clock_early_tolerance 0.02
+# Leaf buffers whose registers all arrive before the arrival that half of the registers reach step down a
+# size, to clkbuf_4 at the least, while they stay before it.
+set clock_slow_share 0.5
 
 # useful skew
 # The restart and run bits cross the die from the register block into the output stage's beat logic,

@@ -254,3 +254,77 @@ proc pad_early_leaves {share tolerance buffer skewed} {
     }
     puts "early leaf buffers: $padded"
 }
+
+# Leaf buffers whose registers all arrive before the arrival that share of the registers reach step down
+# one size at a time while every one of their registers stays before it and their sinks and output stay
+# within the slew limits. A smaller leaf takes less power and lifts the early part of the spread without
+# reaching its late end. A buffer that also drives clock buffers or gates is no leaf and is left alone, as
+# are the leaves behind the skewed pins. Arrivals are read on the placement estimates of the tree before
+# the step, since a smaller cell's pins stand where the larger one's did.
+proc step_down_early_leaves {share sink_limit output_limit sizes skewed} {
+    set late {}
+    foreach pin $skewed {
+        lassign [split $pin /] name
+        foreach register [clock_registers_below [[ord::get_db_block] findInst $name]] {
+            dict set late $register 1
+        }
+    }
+    set leaves {}
+    set arrivals {}
+    foreach inst [clock_tree_buffers] {
+        set net [[driver_pin_of $inst] getNet]
+        if {$net eq "NULL"} continue
+        set registers {}
+        set leaf [expr {[lsearch -exact $sizes [[$inst getMaster] getName]] > 0}]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[is_tree_buffer [$iterm getInst]] || [string match sky130_fd_sc_hd__sdlclkp_* [$master getName]] ||
+                [$master isBlock]} {
+                set leaf 0
+                continue
+            }
+            if {![is_register_clock_pin $iterm]} continue
+            set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+            set pin [get_pins $name]
+            if {[dict exists $late $name] ||
+                [lsearch [lmap clock [get_property $pin clocks] {get_name $clock}] $::core_clock] < 0} {
+                set leaf 0
+                continue
+            }
+            lappend registers $name
+            lappend arrivals [get_property $pin arrival_max_rise]
+        }
+        if {$leaf && [llength $registers]} {
+            lappend leaves [list $inst $registers]
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set target [lindex $arrivals [expr {int($share * ([llength $arrivals] - 1))}]]
+    puts [format "early leaf step-down: %d leaves, %d registers, target %.3f ns" [llength $leaves] [llength $arrivals] $target]
+    set stepped 0
+    set counts {}
+    foreach leaf $leaves {
+        lassign $leaf inst registers
+        while 1 {
+            set original [[$inst getMaster] getName]
+            set index [lsearch -exact $sizes $original]
+            if {$index <= 0} break
+            set latest [tcl::mathfunc::max {*}[lmap register $registers {get_property [get_pins $register] arrival_max_rise}]]
+            if {$latest >= $target} break
+            set smaller [lindex $sizes [expr {$index - 1}]]
+            $inst swapMaster [[ord::get_db] findMaster $smaller]
+            set latest [tcl::mathfunc::max {*}[lmap register $registers {get_property [get_pins $register] arrival_max_rise}]]
+            if {$latest > $target || [load_slew $inst] > $sink_limit || [pin_slew "[$inst getName]/X"] > $output_limit} {
+                $inst swapMaster [[ord::get_db] findMaster $original]
+                break
+            }
+            dict incr counts "$original to $smaller"
+            incr stepped
+        }
+    }
+    puts "early leaf buffers stepped down: $stepped"
+    dict for {change count} $counts {
+        puts "  $change: $count"
+    }
+}

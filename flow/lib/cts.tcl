@@ -32,6 +32,10 @@ foreach {pin delay} $useful_skew {
 }
 detailed_placement
 estimate_parasitics -placement
+# Leaves whose registers all arrive before the median step down a size while they stay before it.
+step_down_early_leaves $clock_slow_share $clock_sink_slew $clock_buffer_slew $clock_buffer_sizes [dict keys $useful_skew]
+detailed_placement
+estimate_parasitics -placement
 pad_early_leaves $clock_early_share $clock_early_tolerance [lindex $clock_buffer_sizes 0] [dict keys $useful_skew]
 detailed_placement
 estimate_parasitics -placement
