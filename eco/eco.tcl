@@ -70,7 +70,7 @@ foreach master_name $macro_masters {
 repair_design -slew_margin 10 -cap_margin 10
 buffer_sram_outputs $sram_output_limit_ff sky130_fd_sc_hd__buf_4 8
 mend_slow_wires {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16}
-split_slow_clock_nets sky130_fd_sc_hd__clkbuf_8
+split_slow_clock_nets
 # repair_timing switches to detailed-routing parasitics when every net has wires, and then rebuilds each
 # net that it changes from the global router's routes, which this session does not hold. On run 31's
 # routed database, where repair_design had changed no net, its first move crashed (SIGSEGV in

@@ -2,11 +2,11 @@
 
 # pins over a limit, from OpenSTA's own check report
 # kind: slew or capacitance. Every line of the report's table must parse, or the round stops.
-proc limit_violators {kind} {
+proc limit_violator_rows {kind} {
     sta::redirect_string_begin
     report_check_types -max_$kind -violators -no_line_splits
     set text [sta::redirect_string_end]
-    set pins {}
+    set rows {}
     set in_table 0
     foreach line [split $text \n] {
         if {[string trim $line] eq "" || [string match "max *" $line] || [string match "Pin *" $line]} continue
@@ -15,12 +15,16 @@ proc limit_violators {kind} {
             continue
         }
         if {!$in_table} continue
-        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin]} {
+        if {![regexp {^(\S+)\s+(\S+)\s+\S+\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin limit]} {
             error "unparsed line in the $kind check report: $line"
         }
-        lappend pins $pin
+        lappend rows [list $pin $limit]
     }
-    return [lsort -unique $pins]
+    return $rows
+}
+
+proc limit_violators {kind} {
+    return [lsort -unique [lmap row [limit_violator_rows $kind] {lindex $row 0}]]
 }
 
 # the worst load on a net at a corner, in fF, from report_net
@@ -174,78 +178,223 @@ proc mend_slow_wires {stronger} {
 
 # slow pins on clock nets
 # repair_design leaves clock nets alone, and a clock net whose driver is already the strongest clock buffer
-# cannot be swapped. On run 27's frozen database the net clknet_2_2_0 of FIR pair 2's host clock, a clkbuf_16
-# driving six leaf buffers spread over 1,600 um with 13 diodes, was under the slew limit with the kit's
-# capacitance and over it at 19 pins (its diodes and leaf buffers) with the update's. While a pin of such a
-# net stays over the limit, its load farthest from the driver is moved behind a new clock buffer halfway
-# between the two, up to three loads a net; the timing repair that follows sees the delay it adds. The
-# diodes within 20 um of the moved load guard its gate and move with it: left behind, ten of them kept the
-# whole wire to the far load on the net, which read 0.84 ns after three such moves.
-proc split_slow_clock_nets {buffer {limit 3}} {
+# cannot be swapped. On the frozen database the net clknet_2_2_0 of FIR pair 2's host clock, a clkbuf_16
+# driving six leaf buffers over 1,600 um with 21 diodes, is under the slew limit with the kit's capacitance
+# and over it with the update's. Such a net is split in two at the same depth: a copy of its driver, fed
+# from the driver's own input net and placed beside it, takes the half of the loads on the side of the
+# farthest load, cut at the median along the longer side of their box, with the diodes within 20 um of
+# them, which guard their gates. The registers below keep their number of buffers, and both halves carry
+# less load than the whole.
+# A new clock buffer ahead of the farthest load instead added a level to its registers (0.52 ns later than
+# any other register of clk_core), and moving that load to a neighbouring net of the same depth loaded that
+# net over the limit and made one port register late.
+# A changed net has only a placement estimate until it is routed, and on clock nets that estimate read up to
+# 30% over the extracted load. Each half's slew is therefore judged as the net's extracted worst slew scaled
+# by the half's estimated load over the whole net's, and must stay under 90% of the limit, since such a
+# prediction read 0.707 ns where extraction gave 0.778 ns. The round's extraction judges the result.
+
+proc iterm_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# OpenSTA's net of a database net, found through its driver's pin
+proc sta_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [get_nets -of_objects [iterm_pin $iterm]]
+        }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+
+# worst slew at a net's pins at the slow corner, in ns
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set slew [get_property [iterm_pin $iterm] slew_max]
+        if {$slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# estimated load of a net at the slow corner, in fF; the net keeps the estimate
+proc estimated_load_ff {net} {
+    est::estimate_parasitic_net [sta_net $net]
+    return [net_load_ff [$net getName] ss]
+}
+
+proc move_iterms {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# the loads (not diodes) on the side of the farthest load from the driver, cut at the median along the
+# longer side of the loads' box, with the diodes within 20 um of them
+proc far_half {net driver} {
+    set loads {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $driver} continue
+        if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+            lappend diodes $iterm
+        } else {
+            lassign [$iterm getAvgXY] -> x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    if {[llength $loads] < 2} {
+        return {}
+    }
+    lassign [$driver getAvgXY] -> driver_x driver_y
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set low [lrange $sorted 0 [expr {$half - 1}]]
+    set high [lrange $sorted $half end]
+    set farthest ""
+    set distance -1
+    foreach load $loads {
+        set d [expr {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y)}]
+        if {$d > $distance} {
+            set distance $d
+            set farthest [lindex $load 0]
+        }
+    }
+    set group [expr {$farthest in [lmap load $low {lindex $load 0}] ? $low : $high}]
+    set moved [lmap load $group {lindex $load 0}]
+    foreach diode $diodes {
+        lassign [$diode getAvgXY] -> diode_x diode_y
+        foreach load $group {
+            if {[ord::dbu_to_microns [expr {abs($diode_x - [lindex $load 1]) + abs($diode_y - [lindex $load 2])}]] <= 20.0} {
+                lappend moved $diode
+                break
+            }
+        }
+    }
+    return $moved
+}
+
+# splits a clock net in two behind a copy of its driver and returns the new net
+proc clone_clock_driver {net driver moved index} {
+    set block [ord::get_db_block]
+    set inst [$driver getInst]
+    set input ""
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set input $iterm
+        }
+    }
+    if {$input eq ""} {
+        error "clock driver [$inst getName] has no input net"
+    }
+    set parent [$input getNet]
+    set master [$inst getMaster]
+    set clone [odb::dbInst_create $block $master eco_clock_clone$index]
+    if {$clone eq "NULL"} {
+        error "eco_clock_clone$index could not be created"
+    }
+    lassign [$inst getLocation] x y
+    $clone setOrient [$inst getOrient]
+    $clone setLocation [expr {$x + [$master getWidth]}] $y
+    $clone setPlacementStatus PLACED
+    set new_net [odb::dbNet_create $block eco_clock_clone_net$index]
+    $new_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $new_net setNonDefaultRule [$net getNonDefaultRule]
+    }
+    [$clone findITerm [[$input getMTerm] getName]] connect $parent
+    [$clone findITerm [[$driver getMTerm] getName]] connect $new_net
+    move_iterms $moved $new_net
+    # The new net follows the old net's guides, which cover the route to the moved loads; the feeding net
+    # gets the gcells around both drivers, since its old guides may end short of the copy.
+    foreach guide [$net getGuides] {
+        odb::dbGuide_create $new_net [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0
+    }
+    set box [gcell_box_around [list [$inst getBBox] [$clone getBBox]]]
+    foreach name {met1 met2 met3 met4} {
+        set layer [[ord::get_db_tech] findLayer $name]
+        odb::dbGuide_create $parent $layer $layer $box 0
+        odb::dbGuide_create $new_net $layer $layer $box 0
+    }
+    return $new_net
+}
+
+proc split_slow_clock_nets {{limit 3}} {
     set block [ord::get_db_block]
     set nets {}
-    foreach pin_name [limit_violators slew] {
+    set slew_limit 1e9
+    foreach row [limit_violator_rows slew] {
+        lassign $row pin_name pin_limit
         set iterm [$block findITerm $pin_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
         if {[[$iterm getNet] getSigType] eq "CLOCK"} {
             dict set nets [[$iterm getNet] getId] [$iterm getNet]
+            set slew_limit [expr {min($slew_limit, $pin_limit)}]
         }
+    }
+    set target [expr {0.9 * $slew_limit}]
+    if {[dict size $nets]} {
+        puts [format "clock nets over the slew limit: %d, limit %.3f ns, target for a split %.3f ns" \
+            [dict size $nets] $slew_limit $target]
     }
     set split 0
+    set index 1
     dict for {id net} $nets {
+        set worst [net_worst_slew $net]
+        set whole [estimated_load_ff $net]
+        set halves [list $net]
         for {set count 0} {$count < $limit} {incr count} {
-            set over 0
-            foreach pin_name [limit_violators slew] {
-                set iterm [$block findITerm $pin_name]
-                if {$iterm ne "NULL" && [$iterm getNet] eq $net} {
-                    set over 1
+            set slowest ""
+            set slowest_slew 0.0
+            foreach half $halves {
+                set slew [expr {$worst * [estimated_load_ff $half] / $whole}]
+                if {$slew > $slowest_slew} {
+                    set slowest_slew $slew
+                    set slowest $half
                 }
             }
-            if {!$over} break
-            set driver ""
-            set loads {}
-            foreach iterm [$net getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    set driver $iterm
-                } elseif {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
-                    lappend loads $iterm
-                }
-            }
-            if {$driver eq "" || [llength $loads] < 2} {
-                puts "clock net [$net getName] stays over the slew limit: no load to move"
+            puts [format "clock net %s: slowest part %s at %.3f ns by prediction" [$net getName] [$slowest getName] $slowest_slew]
+            if {$slowest_slew <= $target} break
+            set driver [net_driver $slowest]
+            if {$driver eq "" || ![regexp {__(clk)?buf_\d+$} [[[$driver getInst] getMaster] getName]]} {
+                puts "clock net [$slowest getName] stays over the target: its driver is not a buffer"
                 break
             }
-            lassign [$driver getAvgXY] -> driver_x driver_y
-            set farthest ""
-            set distance -1
-            foreach load $loads {
-                lassign [$load getAvgXY] -> x y
-                set d [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-                if {$d > $distance} {
-                    set distance $d
-                    set farthest $load
-                }
+            set moved [far_half $slowest $driver]
+            if {![llength $moved]} {
+                puts "clock net [$slowest getName] stays over the target: no loads to split"
+                break
             }
-            lassign [$farthest getAvgXY] -> x y
-            set pin_name "[[$farthest getInst] getName]/[[$farthest getMTerm] getName]"
-            set moved [get_pins $pin_name]
-            set diodes 0
-            foreach iterm [$net getITerms] {
-                if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} continue
-                lassign [$iterm getAvgXY] -> diode_x diode_y
-                if {[ord::dbu_to_microns [expr {abs($diode_x - $x) + abs($diode_y - $y)}]] <= 20.0} {
-                    set moved [concat $moved [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
-                    incr diodes
-                }
-            }
-            insert_buffer -load_pins $moved -buffer_cell [lindex [get_lib_cells */$buffer] 0] \
-                -location [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
-                -buffer_name eco_clock_split -net_name eco_clock_split_net
-            puts "clock net [$net getName]: $pin_name, [ord::dbu_to_microns $distance] um from the driver, and $diodes diodes moved behind a $buffer"
             incr split
+            # names stay unique over rounds
+            while {[$block findInst eco_clock_clone$index] ne "NULL" || [$block findNet eco_clock_clone_net$index] ne "NULL"} {
+                incr index
+            }
+            set new_net [clone_clock_driver $slowest $driver $moved $index]
+            lappend halves $new_net
+            puts [format "clock net %s: %d pins moved to %s behind eco_clock_clone%d, a copy of %s" [$slowest getName] \
+                [llength $moved] [$new_net getName] $index [[$driver getInst] getName]]
         }
     }
-    puts "clock loads moved behind new clock buffers: $split"
+    # The nets' estimates were set without a timing update.
+    sta::delays_invalid
+    puts "clock nets split behind copies of their drivers: $split"
     return $split
 }
 
@@ -286,6 +435,11 @@ proc guide_source {net new_insts} {
 }
 
 proc gcell_box {net} {
+    return [gcell_box_around [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]]
+}
+
+# the gcells that cover a list of boxes
+proc gcell_box_around {boxes} {
     set block [ord::get_db_block]
     set grid [$block getGCellGrid]
     set die [$block getDieArea]
@@ -293,7 +447,7 @@ proc gcell_box {net} {
     set y0 [$die yMax]
     set x1 [$die xMin]
     set y1 [$die yMin]
-    foreach box [concat [lmap iterm [$net getITerms] {$iterm getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]] {
+    foreach box $boxes {
         set x0 [expr {min($x0, [$box xMin])}]
         set y0 [expr {min($y0, [$box yMin])}]
         set x1 [expr {max($x1, [$box xMax])}]
