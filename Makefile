@@ -59,8 +59,8 @@ $(eval $(call stage_key,cts_trunk,$(FLOW_OUT)/detail_place.key $(COMMON) $(LIB)/
 $(eval $(call stage_key,cts,$(FLOW_OUT)/cts_trunk.key $(COMMON) $(LIB)/cts.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_sizing.tcl $(LIB)/clock_split.tcl $(BLOCK_DIR)/clock_tree.tcl))
 $(eval $(call stage_key,global_route,$(FLOW_OUT)/cts.key $(COMMON) $(LIB)/global_route.tcl $(LIB)/global_route_antenna.tcl $(LIB)/global_route_diodes.tcl $(LIB)/sram_inputs.tcl $(LIB)/sram_outputs.tcl $(LIB)/clock_attach.tcl $(LIB)/clock_ndr.tcl $(BLOCK_DIR)/global_route.tcl))
 $(eval $(call stage_key,detail_route,$(FLOW_OUT)/global_route.key $(COMMON) $(LIB)/detail_route.tcl $(LIB)/clock_ndr.tcl))
-ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair_start.tcl $(LIB)/route_repair.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl eco/antenna.tcl eco/compare.tcl \
-    eco/extract.tcl $(LIB)/clock_ndr.tcl
+ROUTE_REPAIR_SCRIPTS := $(LIB)/route_repair_start.tcl eco/rounds.sh eco/misses.tcl eco/eco.tcl eco/common.tcl eco/fixes.tcl \
+    eco/antenna.tcl eco/compare.tcl eco/extract.tcl $(LIB)/clock_ndr.tcl
 $(eval $(call stage_key,route_repair,$(FLOW_OUT)/detail_route.key $(COMMON) $(ROUTE_REPAIR_SCRIPTS)))
 $(eval $(call stage_key,final,$(FLOW_OUT)/route_repair.key $(COMMON) $(LIB)/final.tcl))
 $(eval $(call stage_key,gds,$(FLOW_OUT)/final.key $(LIB)/gds.py))
@@ -109,26 +109,21 @@ $(FLOW_OUT)/5_2_route.odb: $(FLOW_OUT)/detail_route.key $(FLOW_OUT)/5_1_global_r
 # The routed database is extracted with the kit's rules and timed with its Liberty. When a pin is over its
 # slew or capacitance limit, an endpoint fails or a net breaks the antenna ratio, the ECO's round
 # (eco/eco.tcl) runs on it with the kit as installed, reroutes only the nets it changes and repairs the
-# nets over the antenna ratio in its antenna rounds. Otherwise the database passes unchanged.
+# nets over the antenna ratio in its antenna rounds. Each round's result is extracted and judged again,
+# and another round follows while a miss remains, up to three (eco/rounds.sh). A database without misses
+# passes unchanged.
 ROUTE_REPAIR_OUT := $(FLOW_OUT)/route_repair
-ROUTE_REPAIR_RUN = ECO_START=$(ROUTE_REPAIR_OUT)/start.odb ECO_OUT=$(ROUTE_REPAIR_OUT) ECO_THREADS=8 \
-    KIT_UPDATE_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib KIT_UPDATE_RCX=$(PDK_ROOT)/sky130A/libs.tech/openlane \
-    KIT_UPDATE_CAP_SCALE=1.0 ECO_CHANGE_LIMIT_PCT=5 $(OPENROAD)
+ROUTE_REPAIR_ENV = ECO_THREADS=8 KIT_UPDATE_LIB=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib \
+    KIT_UPDATE_RCX=$(PDK_ROOT)/sky130A/libs.tech/openlane KIT_UPDATE_CAP_SCALE=1.0 ECO_CHANGE_LIMIT_PCT=5
 
 $(FLOW_OUT)/5_3_route_repair.odb: $(FLOW_OUT)/route_repair.key $(FLOW_OUT)/5_2_route.odb
 	rm -rf $(ROUTE_REPAIR_OUT)
 	mkdir -p $(ROUTE_REPAIR_OUT)/logs
 	ECO_OUT=$(ROUTE_REPAIR_OUT) $(OPENROAD) $(LIB)/route_repair_start.tcl -log $(ROUTE_REPAIR_OUT)/logs/start.log
-	ECO_EXTRACT_DB=$(ROUTE_REPAIR_OUT)/start.odb ECO_EXTRACT_OUT=$(ROUTE_REPAIR_OUT)/start $(ROUTE_REPAIR_RUN) eco/extract.tcl \
-	    -log $(ROUTE_REPAIR_OUT)/logs/extract.log
-	$(ROUTE_REPAIR_RUN) $(LIB)/route_repair.tcl -log $(ROUTE_REPAIR_OUT)/logs/misses.log
-	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" = 0 ]; then cp $(FLOW_OUT)/5_2_route.odb $@.tmp; fi
-	if [ "$$(cat $(ROUTE_REPAIR_OUT)/misses)" != 0 ]; then $(MAKE) route-repair-round && cp $(ROUTE_REPAIR_OUT)/6_final.odb $@.tmp; fi
+	$(ROUTE_REPAIR_ENV) eco/rounds.sh $(ROUTE_REPAIR_OUT)/rounds $(ROUTE_REPAIR_OUT)/start.odb misses 3
+	if [ "$$(cat $(ROUTE_REPAIR_OUT)/rounds/result)" = $(ROUTE_REPAIR_OUT)/start.odb ]; then \
+	    cp $(FLOW_OUT)/5_2_route.odb $@.tmp; else cp "$$(cat $(ROUTE_REPAIR_OUT)/rounds/result)" $@.tmp; fi
 	mv $@.tmp $@
-
-.PHONY: route-repair-round
-route-repair-round:
-	$(call eco_round,$(ROUTE_REPAIR_OUT),$(ROUTE_REPAIR_RUN))
 
 $(FLOW_OUT)/6_final.odb: $(FLOW_OUT)/final.key $(FLOW_OUT)/5_3_route_repair.odb
 	$(OPENROAD) $(LIB)/final.tcl -log $(FLOW_OUT)/logs/final.log

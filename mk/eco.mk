@@ -68,12 +68,16 @@ kit-update-bad: kit-update
 	@echo "both kit update checks failed on their bad inputs as expected"
 
 # ECO on the signed database
-# The signed database is read where it lies and never rebuilt from here, so the round follows its digest
-# instead of the flow's stage keys.
-ECO_RUN = ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) ECO_THREADS=$(ECO_THREADS) KIT_UPDATE_LIB=$(KIT_UPDATE_LIB) KIT_UPDATE_RCX=$(KIT_UPDATE_RCX) \
-    KIT_UPDATE_CAP_SCALE=$(KIT_UPDATE_CAP_SCALE) ECO_CHANGE_LIMIT_PCT=$(ECO_CHANGE_LIMIT_PCT) $(OPENROAD)
+# The signed database is read where it lies and never rebuilt from here, so the rounds follow its digest
+# instead of the flow's stage keys. The first round always runs; each round's result is extracted with the
+# update's rules and judged, and another round follows while a miss remains, up to three (eco/rounds.sh).
+# The last round's database, its extraction and the snapshots of the first start and the last result are
+# copied to the ECO's folder, which sign-off and the checks read.
+ECO_ENV = ECO_THREADS=$(ECO_THREADS) KIT_UPDATE_LIB=$(KIT_UPDATE_LIB) KIT_UPDATE_RCX=$(KIT_UPDATE_RCX) \
+    KIT_UPDATE_CAP_SCALE=$(KIT_UPDATE_CAP_SCALE) ECO_CHANGE_LIMIT_PCT=$(ECO_CHANGE_LIMIT_PCT)
+ECO_RUN = ECO_START=$(ECO_START) ECO_OUT=$(ECO_OUT) $(ECO_ENV) $(OPENROAD)
 ECO_EXTRACT_SCRIPTS := eco/common.tcl eco/compare.tcl $(COMMON)
-ECO_SCRIPTS := $(ECO_EXTRACT_SCRIPTS) eco/fixes.tcl eco/antenna.tcl $(LIB)/clock_ndr.tcl
+ECO_SCRIPTS := $(ECO_EXTRACT_SCRIPTS) eco/fixes.tcl eco/antenna.tcl $(LIB)/clock_ndr.tcl eco/rounds.sh eco/misses.tcl
 
 eco: $(ECO_OUT)/6_final.gds $(ECO_OUT)/final/ss.spef
 
@@ -82,36 +86,27 @@ $(ECO_OUT)/start.key: FORCE | $(ECO_OUT)/logs
 	@sha256sum $(ECO_START) | cut -d' ' -f1 > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco: start database changed"; fi
 
-$(ECO_OUT)/start/ss.spef: $(ECO_OUT)/start.key eco/extract.tcl $(ECO_EXTRACT_SCRIPTS) $(KIT_UPDATE_LIB)/checked $(KIT_UPDATE_RCX)/checked
-	ECO_EXTRACT_DB=$(ECO_START) ECO_EXTRACT_OUT=$(ECO_OUT)/start $(ECO_RUN) eco/extract.tcl \
-	    -log $(ECO_OUT)/logs/extract_start.log
-
-# A round that stops on DRT-1231 names the pin's net in access_nets.txt and is started again, up to four
-# times, in a new session that routes that net afresh (eco/eco.tcl); any other error stops the rule.
-# 1: the round's folder, 2: the command that runs a script with the round's settings
-define eco_round
-	rm -f $(1)/access_nets.txt
-	for attempt in 1 2 3 4 5; do \
-	    listed=$$(cat $(1)/access_nets.txt 2>/dev/null | wc -l); \
-	    if $(2) eco/eco.tcl -log $(1)/logs/eco_$$attempt.log; then \
-	        cp $(1)/logs/eco_$$attempt.log $(1)/logs/eco.log; exit 0; fi; \
-	    test "$$(cat $(1)/access_nets.txt 2>/dev/null | wc -l)" -gt "$$listed" || exit 1; \
-	    echo "ECO attempt $$attempt stopped on DRT-1231: $$(tail -n 1 $(1)/access_nets.txt)"; \
-	done; exit 1
-endef
-
-$(ECO_OUT)/6_final.odb: $(ECO_OUT)/start/ss.spef eco/eco.tcl $(ECO_SCRIPTS)
-	$(call eco_round,$(ECO_OUT),$(ECO_RUN))
+$(ECO_OUT)/6_final.odb: $(ECO_OUT)/start.key eco/eco.tcl eco/extract.tcl $(ECO_SCRIPTS) $(KIT_UPDATE_LIB)/checked \
+    $(KIT_UPDATE_RCX)/checked
+	rm -rf $(ECO_OUT)/final $(ECO_OUT)/6_final.*
+	$(ECO_ENV) eco/rounds.sh $(ECO_OUT)/rounds $(ECO_START) always 3
+	result=$$(cat $(ECO_OUT)/rounds/result); judged=$$(cat $(ECO_OUT)/rounds/judged); round=$$(dirname $$result); \
+	    cp $(ECO_OUT)/rounds/round1/start.snapshot $(ECO_OUT)/start.snapshot && \
+	    cp $$round/final.snapshot $$round/6_final.def $$round/6_final.v $(ECO_OUT)/ && \
+	    cp $$round/logs/eco.log $(ECO_OUT)/logs/eco.log && \
+	    mkdir -p $(ECO_OUT)/final && cp $$judged/start/ss.spef $$judged/start/ff.spef $(ECO_OUT)/final/ && \
+	    cp $$judged/logs/extract.log $(ECO_OUT)/logs/extract_final.log && \
+	    cp $$result $(ECO_OUT)/6_final.odb.tmp && mv $(ECO_OUT)/6_final.odb.tmp $(ECO_OUT)/6_final.odb
+	touch $(ECO_OUT)/final/ss.spef
 
 $(ECO_OUT)/6_final.gds: $(ECO_OUT)/6_final.odb $(LIB)/gds.py
 	$(PYTHON_EXE) $(LIB)/gds.py $(BLOCK) $(ECO_OUT)/6_final.def $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
 	    $(ECO_OUT)/6_final.tmp.gds "$(STREAM_LEFS)" "$(STREAM_GDS)" > $(ECO_OUT)/logs/gds.log
 	mv $(ECO_OUT)/6_final.tmp.gds $@
 
-# timing of the ECO database on its own extraction
-$(ECO_OUT)/final/ss.spef: $(ECO_OUT)/6_final.odb eco/extract.tcl $(ECO_EXTRACT_SCRIPTS)
-	ECO_EXTRACT_DB=$(ECO_OUT)/6_final.odb ECO_EXTRACT_OUT=$(ECO_OUT)/final $(ECO_RUN) eco/extract.tcl \
-	    -log $(ECO_OUT)/logs/extract_final.log
+# timing of the ECO database on its own extraction: the rounds write it beside the database
+$(ECO_OUT)/final/ss.spef: $(ECO_OUT)/6_final.odb
+	test -f $@
 
 # comparison with the start, which eco.tcl also makes before it writes the database
 ECO_COMPARE = $(CHECK_RUN) ECO_COMPARE 300 $(ECO_OUT)/logs/$(1).log tclsh eco/compare.tcl $(ECO_OUT)/start.snapshot \

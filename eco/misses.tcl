@@ -1,11 +1,13 @@
+# misses of a routed database on its own extraction, which a repair round mends
+# ECO_START names the database and ECO_OUT the round's folder, whose start/ holds the extraction of that
+# database (eco/extract.tcl). The count goes to ECO_OUT/misses.
 source eco/common.tcl
 source eco/fixes.tcl
 open_eco_database $::env(ECO_START)
 read_spef -corner ss $eco_out/start/ss.spef
 read_spef -corner ff $eco_out/start/ff.spef
-report_eco_timing "of the routed database, extracted"
+report_eco_timing "of $::env(ECO_START), extracted"
 
-# misses that the round repairs
 set misses {}
 foreach kind {slew capacitance} {
     set pins [limit_violators $kind]
@@ -26,4 +28,4 @@ set total [tcl::mathop::+ {*}[dict values $misses]]
 set channel [open $eco_out/misses w]
 puts $channel $total
 close $channel
-puts "misses for the repair round: $total"
+puts "misses for a repair round: $total"
