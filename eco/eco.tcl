@@ -72,11 +72,10 @@ buffer_sram_outputs $sram_output_limit_ff sky130_fd_sc_hd__buf_4 8
 mend_slow_wires {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__clkbuf_16}
 split_slow_clock_nets
 # repair_timing switches to detailed-routing parasitics when every net has wires, and then rebuilds each
-# net that it changes from the global router's routes, which this session does not hold. On run 31's
-# routed database, where repair_design had changed no net, its first move crashed (SIGSEGV in
-# grt::GlobalRouter::addDirtyNet from a pin swap, and in getPinGridPositions from sizing). The round
-# repairs on the extracted wires with placement estimates on the nets it changes, as it does whenever
-# repair_design has changed a net, so design_is_routed answers no while repair_timing runs.
+# net that it changes from the global router's routes, which this session does not hold: where repair_design
+# had changed no net, its first move crashed (SIGSEGV in grt::GlobalRouter::addDirtyNet from a pin swap, and
+# in getPinGridPositions from sizing). The round repairs on the extracted wires with placement estimates on
+# the nets it changes, so design_is_routed answers no while repair_timing runs.
 rename design_is_routed design_is_routed_checked
 proc design_is_routed {args} {
     return 0

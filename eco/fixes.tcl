@@ -185,13 +185,11 @@ proc mend_slow_wires {stronger} {
 # farthest load, cut at the median along the longer side of their box, with the diodes within 20 um of
 # them, which guard their gates. The registers below keep their number of buffers, and both halves carry
 # less load than the whole.
-# A new clock buffer ahead of the farthest load instead added a level to its registers (0.52 ns later than
-# any other register of clk_core), and moving that load to a neighbouring net of the same depth loaded that
-# net over the limit and made one port register late.
-# A changed net has only a placement estimate until it is routed, and on clock nets that estimate read up to
-# 30% over the extracted load. Each half's slew is therefore judged as the net's extracted worst slew scaled
-# by the half's estimated load over the whole net's, and must stay under 90% of the limit, since such a
-# prediction read 0.707 ns where extraction gave 0.778 ns. The round's extraction judges the result.
+# A changed net has only a placement estimate until it is routed, and on clock nets that estimate reads up
+# to 30% over the extracted load. Each half's slew is therefore predicted as the net's extracted worst slew
+# scaled by the half's estimated load over the whole net's, and splitting goes on while a part is over 90%
+# of the limit, the margin that such a prediction has missed by. The extraction after the round judges the
+# result (eco/rounds.sh).
 
 proc iterm_pin {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]

@@ -11,9 +11,9 @@
 # The environment carries the round's settings as eco/common.tcl reads them (ECO_THREADS, KIT_UPDATE_LIB,
 # KIT_UPDATE_RCX, KIT_UPDATE_CAP_SCALE, ECO_CHANGE_LIMIT_PCT).
 #
-# A round repairs on the extracted wires with placement estimates on the nets that it changes, and those
-# estimates can read 0.1 to 0.3 ns better than the extraction of the routed result. So the result of each
-# round is extracted and judged again (eco/misses.tcl: slew, capacitance, setup and hold endpoints and
+# A round repairs on the extracted wires with placement estimates on the nets that it changes, and on a
+# repaired path those estimates can be tenths of a nanosecond better than the extraction of the routed
+# result. So the result of each round is extracted and judged again (eco/misses.tcl: slew, capacitance, setup and hold endpoints and
 # antenna nets), and a round follows while it finds a miss. OUT/result names the last database, OUT/judged
 # the folder that holds its extraction, and OUT/rounds.txt the count of each round. The standard cells
 # changed over all the rounds together stay within ECO_CHANGE_LIMIT_PCT of the start. Misses that remain
