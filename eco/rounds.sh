@@ -30,17 +30,22 @@ judge() {
     ECO_START=$2 ECO_OUT=$1 $openroad eco/misses.tcl -log $1/logs/misses.log
 }
 
+# lines in a file, 0 when there is none
+count_lines() {
+    if [ -f "$1" ]; then wc -l < "$1"; else echo 0; fi
+}
+
 # A round that stops on DRT-1231 names the pin's net in access_nets.txt and is started again, up to four
 # times, in a new session that routes that net afresh (eco/eco.tcl); any other error stops the script.
 round() {
     rm -f $1/access_nets.txt
     for attempt in 1 2 3 4 5; do
-        listed=$(cat $1/access_nets.txt 2>/dev/null | wc -l)
+        listed=$(count_lines $1/access_nets.txt)
         if ECO_START=$2 ECO_OUT=$1 $openroad eco/eco.tcl -log $1/logs/eco_$attempt.log; then
             cp $1/logs/eco_$attempt.log $1/logs/eco.log
             return 0
         fi
-        test "$(cat $1/access_nets.txt 2>/dev/null | wc -l)" -gt "$listed" || return 1
+        test "$(count_lines $1/access_nets.txt)" -gt "$listed" || return 1
         echo "round in $1, attempt $attempt stopped on DRT-1231: $(tail -n 1 $1/access_nets.txt)"
     done
     return 1
