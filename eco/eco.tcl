@@ -80,7 +80,12 @@ rename design_is_routed design_is_routed_checked
 proc design_is_routed {args} {
     return 0
 }
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_iterations 300
+# The round's margin covers the error of the estimates on the nets it changes: on a multiplier path into
+# one endpoint, rounds at a margin of 0.05 ns read +0.061 and +0.103 ns on their estimates and -0.041 and
+# -0.046 ns on the extraction that followed. At 0.25 ns the frozen build's routed database has one
+# endpoint under the margin and six under 0.3 ns.
+set round_setup_margin 0.25
+repair_timing -setup -setup_margin $round_setup_margin -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
 rename design_is_routed ""
 rename design_is_routed_checked design_is_routed
