@@ -285,27 +285,27 @@ Each finding below is a concrete case worked through the plan against the requir
    * - V9
      - The tree builder leaves a register now and then on a net that drives its own leaf buffers, a level above its neighbours. On run 28's tree 24 registers sat on such nets, and the earliest seven of them were ``clk_core``'s earliest registers, 2.99 to 3.07 ns at ss against 3.196 ns for 1% of the registers (estimates).
      - minor
-     - Fixed in the tree stage. ``lower_stray_registers`` moves each such register onto the nearest leaf net below the same buffer, and ``pad_early_leaves`` puts a ``clkbuf_4`` ahead of each leaf that still arrives more than 0.02 ns before the arrival of 1% of the registers.
+     - Open until a layout with it reaches sign-off. In the tree stage, ``lower_stray_registers`` moves each such register onto the nearest leaf net below the same buffer, and ``pad_early_leaves`` puts a ``clkbuf_4`` ahead of each leaf that still arrives more than 0.02 ns before the arrival of 1% of the registers.
      - ``check-clock_targets`` on both databases of run 33 (runs/33-clean-clone-signoff.rst).
    * - V10
      - The ECO's split of a slow clock net (``split_slow_clock_nets``) puts a ``clkbuf_8`` ahead of the farthest load. On run 28's ECO build that load was a leaf buffer of FIR pair 2's host read capture registers, whose register then arrived at 4.301 ns at ss against 3.782 ns for the next, and the ECO build's spread rose to 1.468 ns (run 26: 1.083 ns).
      - moderate
-     - Fixed in the ECO. A slow clock net whose driver is a buffer is split at the same depth: a copy of the driver beside it, fed from the same net, takes the half of the loads on the side of the farthest load with the diodes beside them, so no register gets a level more. Each half's slew is predicted from the net's extracted slew scaled by its share of the estimated load and held to 90% of the limit, and the extraction after the round judges it (row V13). The old procedure is kept in ``eco/retired/``.
+     - Open until a layout with it reaches sign-off. In the ECO, a slow clock net whose driver is a buffer is split at the same depth: a copy of the driver beside it, fed from the same net, takes the half of the loads on the side of the farthest load with the diodes beside them, so no register gets a level more. Each half's slew is predicted from the net's extracted slew scaled by its share of the estimated load and held to 90% of the limit, and the extraction after the round judges it (row V13). The old procedure is kept in ``eco/retired/``.
      - ``check-clock_targets`` and sign-off on the ECO database of run 33 (runs/33-clean-clone-signoff.rst).
    * - V11
      - The tree stage's steps for V9 raised the frozen build's power to 112.51 mW on run 29's final database, against 112.29 mW on run 28's, all of it in clock buffers, because the leaf nets that the lowered registers joined were regrouped with more buffers.
      - moderate
-     - Fixed in the tree stage. A leaf buffer whose registers all arrive before the median arrival steps down a size while they stay before it and its sinks within 0.18 ns at ss.
+     - Open until a layout with it reaches sign-off. In the tree stage, a leaf buffer whose registers all arrive before the median arrival steps down a size while they stay before it and its sinks within 0.18 ns at ss.
      - Sign-off's power goal on both builds of run 33 (runs/33-clean-clone-signoff.rst).
    * - V12
      - The ECO round's ``repair_timing`` crashed (SIGSEGV in ``grt::GlobalRouter::addDirtyNet``) at its first setup move on run 31's route-repair database, where every net had wires because ``repair_design`` had changed none. On such a database ``repair_timing`` takes detailed-routing parasitics and rebuilds the nets it changes from the global router's routes, which the round's session does not hold. Run 28's rounds met no setup move on such a database.
      - serious
-     - Fixed in the round. ``design_is_routed`` answers no while the round's ``repair_timing`` runs, so it repairs on the extracted wires with placement estimates on the nets it changes, as it does whenever ``repair_design`` has changed a net.
+     - Open until a layout with it reaches sign-off. In the round, ``design_is_routed`` answers no while the round's ``repair_timing`` runs, so it repairs on the extracted wires with placement estimates on the nets it changes, as it does whenever ``repair_design`` has changed a net.
      - The route repair and ECO rounds of run 33 (runs/33-clean-clone-signoff.rst).
    * - V13
      - The route repair runs one round and does not extract again after it. On run 31 the round's estimates read +0.061 ns where sign-off's extraction gave -0.041 ns on the same FIR lane path, and the ECO round's +0.063 ns read -0.256 ns.
      - serious
-     - Fixed in the route repair and the ECO. ``eco/rounds.sh`` extracts each round's result with the round's rules, counts slew and capacitance pins, failing setup and hold endpoints and antenna nets on it (``eco/misses.tcl``), and runs another round while one remains, up to three; the cells changed over all rounds are held to the 5% limit against the first start.
+     - Open until a layout with it reaches sign-off. In the route repair and the ECO, ``eco/rounds.sh`` extracts each round's result with the round's rules, counts slew and capacitance pins, failing setup and hold endpoints and antenna nets on it (``eco/misses.tcl``), and runs another round while one remains, up to three; the cells changed over all rounds are held to the 5% limit against the first start. A round repairs setup to a margin of 0.25 ns: at 0.05 ns, run 33's rounds read +0.061 and +0.103 ns on their estimates and -0.041 and -0.046 ns extracted, and did not converge.
      - The rounds of run 33's route repair and ECO and sign-off on both builds (runs/33-clean-clone-signoff.rst).
    * - W1
      - A change of plan that applied while an earlier change still waited for its seeding round, up to three rounds, replaced the earlier change, which was then never seeded. The notches ran on the old plan's seeds and state until the later change's round.

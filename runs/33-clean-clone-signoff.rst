@@ -1,0 +1,73 @@
+Run 33: the tree-stage, route-repair and ECO mends laid out from a clean clone
+=============================================================================
+
+Run 33 lays out the current RTL with the tree-stage steps for review rows V9 and V11 (``5c3c9b9``, ``deea08e``),
+the round's repair state of V12 (``906ba02``), the ECO's split of a slow clock net behind a copy of its driver
+(V10, ``57dc5a1``) and the rounds that extract and judge each repair round's result (V13, ``3fdf042``). It is one
+clone with an empty build folder. This record holds what had run when the record was written; the sign-off
+call of step 4 was still running then.
+
+Calls
+-----
+
+1. ``git clone`` of ``deea08e`` into a fresh folder with an empty build folder (a link to a cache folder), then
+   ``make route``. Synthesis through detailed routing, at eight threads, from 23:50 to 04:00 UTC.
+2. The clone was fast-forwarded (``git pull --ff-only``) to ``8b05a50`` during detailed routing; the later
+   commits change only the route-repair stage and the ECO, whose keys ``make route`` does not read. After
+   ``make route`` ended, ``make signoff SIGNOFF_ARGS=--record`` found every stage key through detailed routing
+   unchanged and started the route repair. ``eco/rounds.sh`` stopped right after judging the start: under
+   ``pipefail``, counting the DRT-1231 list before it existed failed. Fixed in ``2a9fd0e``.
+3. Fast-forward to ``2a9fd0e`` and ``make signoff SIGNOFF_ARGS=--record`` again (04:08 UTC). The route repair
+   ran two rounds and was stopped during its third, because the rounds did not converge (see Route repair).
+   ``61364f4`` raised the round's setup margin.
+4. Fast-forward to ``61364f4`` and ``make signoff SIGNOFF_ARGS=--record`` again (05:12 UTC), from the
+   route repair on.
+
+Stages through detailed routing
+-------------------------------
+
+Every figure read repeats run 31's, whose tree-stage and earlier files were the same:
+
+.. code-block:: text
+
+   tree            222 early leaf buffers stepped down; early leaves padded below 3.159 ns;
+                   setup +0.466 ns, hold +0.050 ns (placement estimates)
+   global route    no overflow after the electrical repair; setup -0.184 ns, hold +0.024 ns on estimates
+   detailed route  0 router violations; antenna rounds: 303 nets (537 violations), 9 (28), 1 and 0 nets
+
+ECO split on the tree-stage database
+------------------------------------
+
+Before the ECO ran, ``far_half`` and ``clone_clock_driver`` of ``eco/fixes.tcl`` were run in a scratch session on
+this run's ``4_2_cts.odb``, with placement estimates and met1 to met4 capacitance scaled by 1.12. The slowest clock
+net there is FIR pair 2's host-clock net ``clknet_2_2_0``, a ``clkbuf_16`` driving six leaf buffers:
+
+.. code-block:: text
+
+   before     0.872 ns, 580.9 fF
+   moved      clock_leaf_buffer28660, 28661 and 28662 to eco_clock_clone_net1 behind a second clkbuf_16
+   after      near half 0.383 ns (244.8 fF), far half 0.604 ns (396.7 fF); predicted 0.367 and 0.595 ns
+   legalised  the copy moved at most 2.7 um
+
+Route repair, margin 0.05 ns (call 3)
+-------------------------------------
+
+.. code-block:: text
+
+   round 1  start: ss setup -0.097 ns, 1 failing endpoint (FIR pair 0, lane A, partial_low[23]);
+            one pin swap and 7 hold buffers; +0.061 ns on the round's estimates
+   round 2  start (round 1's result, extracted): -0.041 ns on the same endpoint;
+            one buffer and one pin swap; +0.103 ns on the round's estimates
+   round 3  start (round 2's result, extracted): -0.046 ns, now on the path from coefficient_word[0];
+            stopped
+
+Each round mended the worst path into ``partial_low[23]`` by less than the error of its estimates on the nets it
+changed (0.10 and 0.15 ns), and the next path into the same endpoint took its place. On round 2's extracted
+result one endpoint lay under 0.25 ns of setup slack and six under 0.3 ns, so ``61364f4`` repairs each round to a
+margin of 0.25 ns.
+
+Not reached at the time of this record
+--------------------------------------
+
+The route repair at the new margin, the final database, the GDS, both sign-off runs, the ECO, the project checks
+and the hand-off views of step 4. ``check-clock_targets`` has not run on a database of this run.

@@ -12,7 +12,7 @@ test or run that covers each one in [doc/design_review.rst](doc/design_review.rs
 
 ![routed layout](runs/layout.png)
 
-Final layout of the frozen build, run 28 at commit `9a9d04d` (the same picture as run 27's): SRAMs in grey, logic in blue, clock cells in red (`make picture`).
+Final layout of the frozen build, run 28 at commit `9a9d04d`, the last layout that reached a final database (the same picture as run 27's): SRAMs in grey, logic in blue, clock cells in red (`make picture`).
 
 ## Status
 
@@ -29,70 +29,58 @@ changes the frozen build, but not its outline, pins or macros:
 
 - `clk_core` has a tree built to the plan in doc/plan.rst: a trunk from the west pin to the middle of the
   registers, four branch drivers over quarters of the registers, eight taps built by the tree builder, clock
-  gates on feeders of their own, and a balancing step. Release 1.0's latency balancing (five `clkbuf_16`,
-  1.5 ns ahead of every register) and the tree builder's dummy loads are gone. The trunk and branch nets get
-  double width and spacing in the global-route stage, and every later routing session (the antenna rounds,
-  the route repair and the ECO) draws them again, because the router reads drawn wires back at default width.
+  gates on feeders of their own, and a balancing step. The trunk and branch nets get double width and spacing
+  in the global-route stage, and every later routing session (the antenna rounds, the route repair and the
+  ECO) draws them again, because the router reads drawn wires back at default width.
+- The tree stage moves a register that the tree builder leaves on a net driving leaf buffers onto the nearest
+  leaf net below the same buffer, steps down a size each leaf buffer whose registers all arrive before the
+  median, and puts a `clkbuf_4` ahead of each leaf that still arrives early (review rows V9 and V11).
 - Synthesis gives each enable of eight or more flip-flops on the core clock a clock gate (36 gates over 761
   flip-flops), and the scan stage opens those gates in shift.
 - The outline is held at release 1.0's, whatever size the netlist would give.
 - Delay cells are kept out of every stage and counted by `check-banned_cells` as a figure of their own.
 - The SRAM read-data pins are held to 20 fF in repair, which the SDC's pin limit of 22 fF never achieved.
 - Relay buffers stand halfway on SRAM input wires over 350 um and on two-pin wires over 700 um.
-- The ECO round that stops on DRT-1231 starts again in a new session with the named net routed afresh.
 - The global-route stage repairs antennas on a full route of the repaired placement, in a session of its own,
   and repairs slew and capacitance for the diodes in a third session (review row V8).
 - A route-repair stage between detailed routing and the final database extracts the routed database with the
   kit's rules and, when a pin is over its slew or capacitance limit, an endpoint fails or a net breaks the
   antenna ratio, runs the ECO's round on it with the kit as installed, antenna rounds included (review row V4).
+  The route repair and the ECO extract each round's result and judge it again, and run another round while a
+  miss remains, up to three (`eco/rounds.sh`, review row V13). A round repairs setup to a margin of 0.25 ns,
+  with `design_is_routed` answering no during its repair (V12), and a round that stops on DRT-1231 starts
+  again in a new session with the named net routed afresh.
 - The ECO swaps a gate that drives a slow pin for a stronger drive of the same function, and splits a slow
-  clock net whose driver is already the strongest clock buffer.
+  clock net whose driver is a buffer behind a copy of that driver at the same depth (review row V10).
 - A project check whose miss stands in `signoff/pending` under its own key prints it as open and does not fail
   its target, as the sign-off tool treats its own rows (`check-pending-bad`).
 
-Run 28 (runs/28-clean-clone-signoff.rst) is one `make signoff SIGNOFF_ARGS=--record` call in a fresh clone
-of commit `9a9d04d` with an empty build folder, from synthesis to the checks of the ECO database, with no
-change to the clone during the call. `make` exited 0.
+No `make signoff` has completed at this commit, so neither build is signed off at it. Run 33
+(runs/33-clean-clone-signoff.rst) lays it out from a clean clone: its stages through detailed routing repeat run
+31's figures (0 router violations, 0 nets over the antenna ratio), and its route repair at the earlier margin of
+0.05 ns left one endpoint at −0.046 ns after two rounds, which led to the margin of 0.25 ns. Its sign-off call at
+`61364f4` had not ended when this README was written; its route repair, final database, sign-off runs, ECO,
+checks and hand-off views are not recorded here.
 
-- Frozen build: **SIGNOFF OPEN**, 28 checks passed, among them lock, the function group, routing, the kit's DRC
-  deck, LVS, antenna (no net over the ratio), electrical (no pin over a limit), slack in every mode and corner
-  (+0.151 ns setup, +0.050 ns hold) and clocks. Only the power goal is open, at 112.29 mW against 110.
-- ECO build: **SIGNOFF OPEN**, 29 checks passed with the update's Liberty and extraction (+0.057 ns setup,
-  +0.055 ns hold, no net over the antenna ratio, no pin over a limit, 0.03% of the cells changed). Only the power
-  goal is open, at 114.16 mW.
-- Every project check passed on both databases and failed on its bad input. `check-clock_targets` printed its
-  listed miss as open: a spread of 1.031 ns on the frozen database and 1.468 ns on the ECO database.
-- `make handoff` and `make handoff-eco` wrote every view of both databases in the clone, and each view passed
-  its check (23 checks a build) and failed it on its bad input (`make handoff-bad`, `make handoff-eco-bad`).
-
-Neither build is signed off, because the power goal is open in both. Both spreads are over run 25's 0.959 ns.
-The ECO build's spread is set by one register, a host read capture register of FIR pair 2, which the ECO's
-split of a slow clock net put 0.52 ns after every other register (see Open items).
-
-The flow, constraint and RTL files at this commit are those of run 28's commit `9a9d04d`; `make signoff` has
-not been run again at this commit. The bench has one case more since (run 32, runs/32-notch-rails-case.rst):
-`notch_rails`, in the `saturation` entry, shows a fault of the notch's negative rail at the ports, and
-`make check-bench_faults` plants that fault in a copy of the RTL. At `0f120cb` the function group passed with
-it (99.84% of lines, 99.86% of branches, mutants 29 of 30 and 18 of 20), and every entry passed on the
-synthesized netlist; the final netlist was not simulated with it. Runs 29 to 31 laid out changes to the tree
-stage and the ECO, which were then reverted together (runs/31-clean-clone-signoff.rst). Run 31, from a clean
-clone, closed the frozen build's spread to 0.812 ns and its power to 112.07 mW, but its frozen build failed
-sign-off on setup (−0.041 ns on one FIR lane path after the route repair) and its ECO build on slew (12 pins on
-one clock net, worst 0.778 ns), setup (−0.256 ns) and port skew (0.510 ns), all of which run 28 passed.
+The last `make signoff` that ran to its end is run 28's (runs/28-clean-clone-signoff.rst), at commit `9a9d04d`,
+whose tree stage, route repair and ECO are older than this commit's: frozen build SIGNOFF OPEN on the power goal
+alone (112.29 mW), ECO build SIGNOFF OPEN on the power goal alone (114.16 mW), `clk_core` spread 1.031 ns frozen
+and 1.468 ns ECO.
 
 The frozen build is the flow's own result from the RTL: `make signoff` rebuilds it from a clean checkout. The
 ECO build is that database moved onto the kit update (no delay cells `dlygate4sd*` or `dlymetal6s*s`, no drive-0
-cells, no `buf_16` or `inv_16`, and 12% more capacitance per unit length on met1 to met4) by the scripted round of
-`make eco`, which repairs on the update's Liberty and extraction and reroutes only the nets it changes.
+cells, no `buf_16` or `inv_16`, and 12% more capacitance per unit length on met1 to met4) by the scripted rounds of
+`make eco`, which repair on the update's Liberty and extraction and reroute only the nets they change.
 `make handoff` and `make handoff-eco` write each build's views.
 
 `.ci/run` passed with an empty HOME from a clean clone of commit `0f120cb`, in 36 minutes, with
-`check-bench_faults` and its bad input among its steps. The later commits change only documents and run
-records.
+`check-bench_faults` and its bad input among its steps. The later commits change the tree stage, the route repair,
+the ECO and documents; CI runs the flow only through global placement and scan stitching.
 
 Scripts that the current layout no longer runs stay in the tree, outside the build and CI:
 `flow/lib/route_repair_antenna.tcl`, the route repair's separate antenna session, ran at commit `f895ad1`
-(run 26), where `repair_antennas` crashed in it.
+(run 26), where `repair_antennas` crashed in it; `eco/retired/split_clock_net_behind_buffer.tcl`, the ECO's split
+of a slow clock net behind a new `clkbuf_8`, ran as part of `eco/fixes.tcl` at commit `9a9d04d` (run 28).
 
 ## RTL freeze
 
@@ -183,17 +171,13 @@ Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commi
 `signoff/pending` lists each sign-off failure with its figure:
 
 - `clk_core`'s register arrivals spread over 0.5 ns without the delayed group (`clock_targets`): 1.031 ns on
-  run 28's frozen build and 1.468 ns on its ECO build, over run 25's 0.959 ns. The latest registers are FIR
-  pair 2's host read capture registers, whose gate's subtree drives leaf buffers up to 1,600 um away; in the
-  ECO build the split of that subtree's slow net puts a `clkbuf_8` ahead of the farthest leaf buffer, and its
-  one register arrives at 4.301 ns against 3.782 ns for the next (review row V10). The tree-stage changes of
-  runs 29 to 31 gave 0.812 ns on run 31's frozen build and were reverted because that build failed setup
-  (review rows V9, V11, V13); moving the far leaf buffer to the neighbouring net of the same depth gave
-  0.814 ns on run 29's database and broke the slew limit on run 31's (V10).
-- The route repair and the ECO judge their round on placement estimates for the nets it changes and do not
-  extract again after it; on run 31 that hid misses of 0.10 and 0.32 ns on one FIR lane path (review row V13).
-  The ECO round's `repair_timing` crashes when every net has wires at its start (review row V12); run 28's
-  rounds did not meet that case.
+  run 28's frozen build and 1.468 ns on its ECO build, the last ones signed off, over run 25's 0.959 and
+  1.009 ns. The tree-stage steps (V9, V11) and the ECO's split at the same depth (V10) are in the flow at this
+  commit and have not yet been laid out to a final database together; with the same tree stage, run 31's frozen
+  build read 0.812 ns.
+- The route repair's and the ECO's rounds at a setup margin of 0.25 ns (review row V13) have not yet run to a
+  final database. At 0.05 ns, run 33's rounds on one multiplier endpoint did not converge (−0.041 and −0.046 ns
+  extracted after +0.061 and +0.103 ns on the rounds' estimates).
 - Power on the workload is over the 110 mW goal in both builds, after five means (the tree, synthesis clock
   gates, `repair_timing -recover_power`, area mapping and smaller early leaf buffers, the last three rejected or
   reverted). A carry-save first stage in the multipliers, an RTL change, is untried.
