@@ -49,6 +49,18 @@ read_spef -corner ss $eco_out/start/ss.spef
 read_spef -corner ff $eco_out/start/ff.spef
 report_eco_timing "before repair, extracted"
 
+# Detoured nets on the paths under the round's setup margin, and the cells on them, are left as extracted
+# until the timing repair has ended (detoured_path_objects in eco/fixes.tcl). Their estimates were taken to
+# find them, so the extraction is read again before anything changes.
+set round_setup_margin 0.25
+lassign [detoured_path_objects $round_setup_margin 1.5 10.0] held_nets held_cells
+read_spef -corner ss $eco_out/start/ss.spef
+read_spef -corner ff $eco_out/start/ff.spef
+if {[llength $held_nets]} {
+    set_dont_touch $held_nets
+    set_dont_touch $held_cells
+}
+
 # stale SRAM access points
 # The routed database keeps the detailed router's pin access points, which global routing takes in place
 # of the pin shapes, and one point on each port-0 pin of the north row lies just inside the macro. With
@@ -83,10 +95,13 @@ proc design_is_routed {args} {
 # The round's margin covers the error of the estimates on the nets it changes: on a multiplier path into
 # one endpoint, rounds at a margin of 0.05 ns read +0.061 and +0.103 ns on their estimates and -0.041 and
 # -0.046 ns on the extraction that followed. At 0.25 ns the frozen build's routed database has one
-# endpoint under the margin and six under 0.3 ns.
-set round_setup_margin 0.25
+# endpoint under the margin and six under 0.3 ns. The margin is set with the detoured nets above.
 repair_timing -setup -setup_margin $round_setup_margin -repair_tns 100 -max_iterations 300
 repair_timing -hold -hold_margin $hold_margin
+if {[llength $held_nets]} {
+    unset_dont_touch $held_nets
+    unset_dont_touch $held_cells
+}
 rename design_is_routed ""
 rename design_is_routed_checked design_is_routed
 report_eco_timing "after repair, extracted with estimates on changed nets"

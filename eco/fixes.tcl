@@ -511,3 +511,42 @@ proc open_nets {} {
     }
     return $names
 }
+
+# nets that the round may not judge on estimates
+# The round judges a net that it changes on a placement estimate, which leaves out the detours of its route.
+# Two nets of a failing multiplier path of the frozen build read 76 and 89 fF extracted against 29 and 43 fF
+# estimated, and rounds that resized or buffered cells on them gained 0.16 to 0.25 ns on their estimates and
+# nothing on the extraction after routing. The nets on the worst paths under the setup margin whose extracted
+# load is over ratio times their estimate, and above min_ff, are returned with the cells on them, so that the
+# timing repair can leave them as extracted. Every net's extracted parasitics must be read again afterwards.
+proc detoured_path_objects {margin ratio min_ff} {
+    set nets {}
+    foreach clock [lmap clock [all_clocks] {get_name $clock}] {
+        foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -corner ss \
+                          -group_path_count 1000 -endpoint_path_count 20 -slack_max $margin] {
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] eq "output"} {
+                    set net [get_nets -of_objects $pin]
+                    dict set nets [get_full_name $net] $net
+                }
+            }
+        }
+    }
+    set held_nets {}
+    set held_cells {}
+    dict for {name net} $nets {
+        set extracted [net_load_ff $name ss]
+        est::estimate_parasitic_net $net
+        set estimated [net_load_ff $name ss]
+        if {$extracted >= $min_ff && $extracted > $ratio * $estimated} {
+            lappend held_nets $net
+            foreach cell [get_cells -of_objects [get_pins -of_objects $net]] {
+                dict set held_cells [get_full_name $cell] $cell
+            }
+            puts [format "detoured net %s: %.1f fF extracted, %.1f fF estimated" $name $extracted $estimated]
+        }
+    }
+    puts "nets on paths under $margin ns: [dict size $nets]; detoured: [llength $held_nets], with [dict size $held_cells] cells"
+    return [list $held_nets [dict values $held_cells]]
+}
