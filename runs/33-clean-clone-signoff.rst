@@ -5,7 +5,7 @@ Run 33 lays out the current RTL with the tree-stage steps for review rows V9 and
 the round's repair state of V12 (``906ba02``), the ECO's split of a slow clock net behind a copy of its driver
 (V10, ``57dc5a1``) and the rounds that extract and judge each repair round's result (V13, ``3fdf042``). It is one
 clone with an empty build folder. This record holds what had run when the record was written; the sign-off
-call of step 4 was still running then.
+call of step 5 was still running then.
 
 Calls
 -----
@@ -21,7 +21,10 @@ Calls
    ran two rounds and was stopped during its third, because the rounds did not converge (see Route repair).
    ``61364f4`` raised the round's setup margin.
 4. Fast-forward to ``61364f4`` and ``make signoff SIGNOFF_ARGS=--record`` again (05:12 UTC), from the
-   route repair on.
+   route repair on. Its first round at 0.25 ns read -0.040 ns extracted; it was stopped during the second
+   round, and ``d004534`` holds detoured nets out of the round's timing repair (see Route repair).
+5. Fast-forward to ``d004534`` and ``make signoff SIGNOFF_ARGS=--record`` again (05:59 UTC), from the route
+   repair on.
 
 Stages through detailed routing
 -------------------------------
@@ -66,8 +69,36 @@ changed (0.10 and 0.15 ns), and the next path into the same endpoint took its pl
 result one endpoint lay under 0.25 ns of setup slack and six under 0.3 ns, so ``61364f4`` repairs each round to a
 margin of 0.25 ns.
 
+Route repair, margin 0.25 ns (call 4)
+-------------------------------------
+
+.. code-block:: text
+
+   round 1  start: -0.097 ns; 4 endpoints under the margin; 5 cells resized, 2 buffers, one pin swap,
+            7 hold buffers; +0.212 ns on the round's estimates
+   round 2  start (round 1's result, extracted): -0.040 ns on the same endpoint, path from
+            coefficient_word[2]; stopped
+
+A scratch session on round 1's result with its extraction read the failing path's nets one by one. Two of them
+read far over their placement estimate, and the whole path read +0.367 ns with every net on estimates:
+
+.. code-block:: text
+
+   net                                                   extracted   estimated
+   net19787 (place19794/X)                                 76.1 fF     29.3 fF
+   partial_low[7] ... maj3_2_C/X                           89.0 fF     43.4 fF
+   every other net of the path                          within 10 to 20%, except coefficient_word[2]
+                                                          (100.8 against 82.8 fF)
+
+A round that changes a cell on such a net judges it without its routed detour, so the rounds gained 0.10 to
+0.25 ns on their estimates and nothing after routing. ``d004534`` holds the nets on the worst paths under the
+margin whose extraction is over 1.5 times their estimate, with the cells on them, out of the timing repair. In
+the same scratch session: 37 nets on such paths, 2 held with 6 cells, and ``repair_timing`` reached +0.268 ns
+on estimates with 3 cells resized, 3 buffers and one pin swap elsewhere on the path; that session routed
+nothing.
+
 Not reached at the time of this record
 --------------------------------------
 
-The route repair at the new margin, the final database, the GDS, both sign-off runs, the ECO, the project checks
-and the hand-off views of step 4. ``check-clock_targets`` has not run on a database of this run.
+The route repair of call 5, the final database, the GDS, both sign-off runs, the ECO, the project checks and the
+hand-off views. ``check-clock_targets`` has not run on a database of this run.

@@ -438,12 +438,12 @@ tree. The records give the cause and the fix.
      -
      - 12 entries pass with case ``notch_rails``, 99.84% lines, 99.86% branches, 29 of 30 and 18 of 20 mutants; the notch's negative-rail fault changes 209 outputs
    * - 33-clean-clone-signoff
-     - ``deea08e`` to detailed routing, ``2a9fd0e`` and ``61364f4`` from the route repair on; clean clone
-     - detailed routing; route repair at a setup margin of 0.05 ns stopped in its third round; the sign-off call at ``61364f4`` still running when recorded
-     - -0.046 (route repair, extracted, after two rounds)
-     - -0.046
+     - ``deea08e`` to detailed routing, ``2a9fd0e``, ``61364f4`` and ``d004534`` from the route repair on; clean clone
+     - detailed routing; route repair at margins of 0.05 and 0.25 ns stopped for not converging; the sign-off call at ``d004534`` still running when recorded
+     - -0.040 (route repair, extracted, round 1 at 0.25 ns)
+     - -0.040
      - +0.052 (ff, extracted)
      - 0
      - 0 routing; 0 antenna nets after detailed routing
      -
-     - tree stage as run 31's; the ECO's driver-copy split gives 0.383 and 0.604 ns for 0.872 ns on the tree-stage database (estimates); the rounds at 0.05 ns did not converge, margin raised to 0.25 ns
+     - tree stage as run 31's; the ECO's driver-copy split gives 0.383 and 0.604 ns for 0.872 ns on the tree-stage database (estimates); the rounds did not converge at 0.05 or 0.25 ns, since two detoured nets of the failing path read 2 to 2.6 times their estimates; such nets are now held out of the round's repair

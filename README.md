@@ -48,7 +48,8 @@ changes the frozen build, but not its outline, pins or macros:
   antenna ratio, runs the ECO's round on it with the kit as installed, antenna rounds included (review row V4).
   The route repair and the ECO extract each round's result and judge it again, and run another round while a
   miss remains, up to three (`eco/rounds.sh`, review row V13). A round repairs setup to a margin of 0.25 ns,
-  with `design_is_routed` answering no during its repair (V12), and a round that stops on DRT-1231 starts
+  leaves the detoured nets of the paths under that margin as extracted, answers no to `design_is_routed` during
+  its repair (V12), and a round that stops on DRT-1231 starts
   again in a new session with the named net routed afresh.
 - The ECO swaps a gate that drives a slow pin for a stronger drive of the same function, and splits a slow
   clock net whose driver is a buffer behind a copy of that driver at the same depth (review row V10).
@@ -57,10 +58,12 @@ changes the frozen build, but not its outline, pins or macros:
 
 No `make signoff` has completed at this commit, so neither build is signed off at it. Run 33
 (runs/33-clean-clone-signoff.rst) lays it out from a clean clone: its stages through detailed routing repeat run
-31's figures (0 router violations, 0 nets over the antenna ratio), and its route repair at the earlier margin of
-0.05 ns left one endpoint at −0.046 ns after two rounds, which led to the margin of 0.25 ns. Its sign-off call at
-`61364f4` had not ended when this README was written; its route repair, final database, sign-off runs, ECO,
-checks and hand-off views are not recorded here.
+31's figures (0 router violations, 0 nets over the antenna ratio). Its route repair met one multiplier endpoint
+at −0.097 ns, and rounds at setup margins of 0.05 and 0.25 ns each ended near −0.04 ns on the extraction after
+routing, because two nets of that path read 2 to 2.6 times their placement estimates and the rounds judged
+changes on them without the detour. The round now leaves such nets and their cells as extracted during its
+timing repair (`d004534`). Its sign-off call at that commit had not ended when this README was written; its
+route repair, final database, sign-off runs, ECO, checks and hand-off views are not recorded here.
 
 The last `make signoff` that ran to its end is run 28's (runs/28-clean-clone-signoff.rst), at commit `9a9d04d`,
 whose tree stage, route repair and ECO are older than this commit's: frozen build SIGNOFF OPEN on the power goal
@@ -175,9 +178,10 @@ Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commi
   1.009 ns. The tree-stage steps (V9, V11) and the ECO's split at the same depth (V10) are in the flow at this
   commit and have not yet been laid out to a final database together; with the same tree stage, run 31's frozen
   build read 0.812 ns.
-- The route repair's and the ECO's rounds at a setup margin of 0.25 ns (review row V13) have not yet run to a
-  final database. At 0.05 ns, run 33's rounds on one multiplier endpoint did not converge (−0.041 and −0.046 ns
-  extracted after +0.061 and +0.103 ns on the rounds' estimates).
+- The route repair's and the ECO's rounds (review row V13), with a setup margin of 0.25 ns and detoured nets
+  held out of their timing repair, have not yet run to a final database. Without the hold, run 33's rounds on
+  one multiplier endpoint did not converge (−0.041, −0.046 and −0.040 ns extracted after +0.061, +0.103 and
+  +0.212 ns on the rounds' estimates).
 - Power on the workload is over the 110 mW goal in both builds, after five means (the tree, synthesis clock
   gates, `repair_timing -recover_power`, area mapping and smaller early leaf buffers, the last three rejected or
   reverted). A carry-save first stage in the multipliers, an RTL change, is untried.
