@@ -305,7 +305,7 @@ Each finding below is a concrete case worked through the plan against the requir
    * - V13
      - The route repair runs one round and does not extract again after it. On run 31 the round's estimates read +0.061 ns where sign-off's extraction gave -0.041 ns on the same FIR lane path, and the ECO round's +0.063 ns read -0.256 ns.
      - serious
-     - Open until a layout with it reaches sign-off. In the route repair and the ECO, ``eco/rounds.sh`` extracts each round's result with the round's rules, counts slew and capacitance pins, failing setup and hold endpoints and antenna nets on it (``eco/misses.tcl``), and runs another round while one remains, up to three; the cells changed over all rounds are held to the 5% limit against the first start. A round repairs setup to a margin of 0.25 ns, and the nets on the paths under that margin whose extraction reads over 1.5 times their placement estimate stay as extracted, with their cells, during its timing repair: run 33's rounds, which changed cells on two such nets, read +0.061, +0.103 and +0.212 ns on their estimates and -0.041, -0.046 and -0.040 ns extracted.
+     - Open until a layout with it reaches sign-off. In the route repair and the ECO, ``eco/rounds.sh`` extracts each round's result with the round's rules, counts slew and capacitance pins, failing setup and hold endpoints and antenna nets on it (``eco/misses.tcl``), and runs another round while one remains, up to three; the cells changed over all rounds are held to the 5% limit against the first start. A round repairs setup to a margin of 0.25 ns, and the nets on the paths under that margin whose extraction reads over 1.5 times their placement estimate stay as extracted, with their cells, during its timing repair: run 33's rounds, which changed cells on two such nets, read +0.061, +0.103 and +0.212 ns on their estimates and -0.041, -0.046 and -0.040 ns extracted; with three such nets held, run 33's route repair read +0.264 ns on its estimates and +0.237 ns extracted after one round.
      - The rounds of run 33's route repair and ECO and sign-off on both builds (runs/33-clean-clone-signoff.rst).
    * - W1
      - A change of plan that applied while an earlier change still waited for its seeding round, up to three rounds, replaced the earlier change, which was then never seeded. The notches ran on the old plan's seeds and state until the later change's round.

@@ -5,7 +5,8 @@ Run 33 lays out the current RTL with the tree-stage steps for review rows V9 and
 the round's repair state of V12 (``906ba02``), the ECO's split of a slow clock net behind a copy of its driver
 (V10, ``57dc5a1``) and the rounds that extract and judge each repair round's result (V13, ``3fdf042``). It is one
 clone with an empty build folder. This record holds what had run when the record was written; the sign-off
-call of step 5 was still running then.
+call of step 5 was still running then: the frozen build's sign-off and the ECO's first round had ended
+or were under way.
 
 Calls
 -----
@@ -97,8 +98,68 @@ the same scratch session: 37 nets on such paths, 2 held with 6 cells, and ``repa
 on estimates with 3 cells resized, 3 buffers and one pin swap elsewhere on the path; that session routed
 nothing.
 
+Route repair, detoured nets held (call 5)
+----------------------------------------
+
+.. code-block:: text
+
+   round 1  start: -0.097 ns on one endpoint; 101 nets on paths under 0.25 ns, 3 detoured held with
+            12 cells (net19787 76.7 against 28.7 fF, the maj3_2 output 89.0 against 43.4 fF,
+            coefficient_word[0] 108.0 against 71.2 fF); 5 cells resized, 5 buffers, 7 hold buffers;
+            +0.264 ns on the round's estimates
+   round 2  start (round 1's result, extracted): ss setup +0.237 ns, ff hold +0.050 ns, no slew,
+            capacitance or antenna miss; no round needed
+
+The estimates and the extraction now agree within 0.03 ns, and the stage ended after one round.
+
+Frozen build
+------------
+
+``check-clock_targets``, run by hand in the clone (``make check-clock_targets CHECKS_OUT=build/checks-preview``)
+on the final database beside the sign-off run:
+
+.. code-block:: text
+
+   clk_core at ss: 6462 registers, mean arrival 3.212 ns
+     without the delayed group: 6414 registers, 2.904 to 3.716 ns, spread 0.812 ns
+   CLOCK_TARGETS OPEN: listed in signoff/pending
+
+The spread is 0.812 ns against run 25's 0.959 ns and run 28's 1.031 ns. The final layout is drawn in
+``runs/33-layout.png`` (``flow/lib/layout_picture.py`` on the final DEF).
+
+Sign-off (``signoff/chador_dif.toml``), groups ended when this record was written, of the call still running:
+
+.. code-block:: text
+
+   PASS  lock, design, size, bench, structure, coverage, crossings, antenna, equiv, grid, placement,
+         electrical, slack (48 items), gatesim, corners, mutants, power, constrained, clocks,
+         exceptions, sdc, rtl, ir, routing, lvs
+   timing reports  func: setup ss +0.237 ns, hold ff +0.050 ns; shift: hold ff +0.050 ns
+   power           standard cells 77.08 mW in power/instances.tsv, 112.08 mW with the seven SRAMs at
+                   their stated 5 mW (estimate); run 28: 112.29 mW
+
+The kit's DRC deck, the goals and the verdict had not been reported.
+
+ECO build
+---------
+
+Round 1 of ``make eco`` (call 5), on the update's Liberty and extraction:
+
+.. code-block:: text
+
+   start      ss setup -0.017 ns on one endpoint, 24 slew pins (one clock net), 25 misses
+   held       629 nets on paths under 0.25 ns, 4 detoured held with 16 cells
+   repair     repair_design: 5 cells resized on 4 nets; clknet_2_2_0 of FIR pair 2's host clock at
+              0.754 ns: 22 pins (3 leaf buffers and their diodes) moved to eco_clock_clone_net1 behind
+              eco_clock_clone1, a copy of its clkbuf_16, 0.521 ns by prediction; repair_timing: 36 cells
+              resized, 11 buffers, 8 pin swaps, one clone, one hold buffer; +0.090 ns on the round's
+              estimates
+
+The extraction of round 1's result, the ECO's sign-off, its checks and ``check-clock_targets`` on the ECO
+database had not ended when this record was written.
+
 Not reached at the time of this record
 --------------------------------------
 
-The route repair of call 5, the final database, the GDS, both sign-off runs, the ECO, the project checks and the
-hand-off views. ``check-clock_targets`` has not run on a database of this run.
+The end of the frozen build's sign-off (DRC deck, goals, verdict), the ECO after its first round, the project
+checks of ``make signoff`` on both databases and the hand-off views.

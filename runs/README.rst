@@ -439,11 +439,11 @@ tree. The records give the cause and the fix.
      - 12 entries pass with case ``notch_rails``, 99.84% lines, 99.86% branches, 29 of 30 and 18 of 20 mutants; the notch's negative-rail fault changes 209 outputs
    * - 33-clean-clone-signoff
      - ``deea08e`` to detailed routing, ``2a9fd0e``, ``61364f4`` and ``d004534`` from the route repair on; clean clone
-     - detailed routing; route repair at margins of 0.05 and 0.25 ns stopped for not converging; the sign-off call at ``d004534`` still running when recorded
-     - -0.040 (route repair, extracted, round 1 at 0.25 ns)
-     - -0.040
-     - +0.052 (ff, extracted)
+     - final database and GDS; frozen sign-off and the ECO's first round under way when recorded
+     - +0.237 frozen (extracted, sign-off's timing reports)
      - 0
-     - 0 routing; 0 antenna nets after detailed routing
+     - +0.050 frozen (ff)
+     - 0
+     - 0 routing, 0 antenna nets (frozen)
      -
-     - tree stage as run 31's; the ECO's driver-copy split gives 0.383 and 0.604 ns for 0.872 ns on the tree-stage database (estimates); the rounds did not converge at 0.05 or 0.25 ns, since two detoured nets of the failing path read 2 to 2.6 times their estimates; such nets are now held out of the round's repair
+     - route repair converged in one round once detoured nets were held out of its repair (earlier rounds at 0.05 and 0.25 ns ended near -0.04 ns); frozen spread 0.812 ns, power 112.08 mW (estimate), every reported sign-off group passed; ECO split clknet_2_2_0 behind a copy of its driver

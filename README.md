@@ -57,13 +57,21 @@ changes the frozen build, but not its outline, pins or macros:
   its target, as the sign-off tool treats its own rows (`check-pending-bad`).
 
 No `make signoff` has completed at this commit, so neither build is signed off at it. Run 33
-(runs/33-clean-clone-signoff.rst) lays it out from a clean clone: its stages through detailed routing repeat run
-31's figures (0 router violations, 0 nets over the antenna ratio). Its route repair met one multiplier endpoint
-at −0.097 ns, and rounds at setup margins of 0.05 and 0.25 ns each ended near −0.04 ns on the extraction after
-routing, because two nets of that path read 2 to 2.6 times their placement estimates and the rounds judged
-changes on them without the detour. The round now leaves such nets and their cells as extracted during its
-timing repair (`d004534`). Its sign-off call at that commit had not ended when this README was written; its
-route repair, final database, sign-off runs, ECO, checks and hand-off views are not recorded here.
+(runs/33-clean-clone-signoff.rst) lays it out from a clean clone, in a `make signoff SIGNOFF_ARGS=--record`
+call at `d004534` that had not ended when this README was written. What it had given by then:
+
+- Through detailed routing it repeats run 31's figures (0 router violations, 0 nets over the antenna ratio).
+- The route repair held three detoured nets of its one failing multiplier endpoint out of the round's repair,
+  and one round took setup from −0.097 to +0.237 ns on the extraction after routing (+0.264 ns on the round's
+  estimates). Earlier rounds without the hold had ended near −0.04 ns.
+- Frozen build: `check-clock_targets` reads a spread of 0.812 ns (run 25: 0.959 ns). Sign-off had passed
+  every group it had reported, electrical, slack (+0.237 ns setup, +0.050 ns hold), clocks, routing and LVS
+  among them; the kit's DRC deck, the goals and the verdict were still to come. Power on the sign-off run's
+  instance report is 112.08 mW with the SRAMs at their stated 5 mW (an estimate; goal 110 mW).
+- ECO build: the first round split FIR pair 2's slow host-clock net (0.754 ns) behind a copy of its
+  `clkbuf_16`, 0.521 ns by prediction, and read +0.090 ns on its estimates; its extraction, sign-off and
+  checks had not ended.
+- The project checks of both builds and the hand-off views had not run.
 
 The last `make signoff` that ran to its end is run 28's (runs/28-clean-clone-signoff.rst), at commit `9a9d04d`,
 whose tree stage, route repair and ECO are older than this commit's: frozen build SIGNOFF OPEN on the power goal
@@ -173,15 +181,11 @@ figures.
 Release 1.0 has nothing open, and its `signoff/pending` was empty. At this commit these are open, and
 `signoff/pending` lists each sign-off failure with its figure:
 
-- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group (`clock_targets`): 1.031 ns on
-  run 28's frozen build and 1.468 ns on its ECO build, the last ones signed off, over run 25's 0.959 and
-  1.009 ns. The tree-stage steps (V9, V11) and the ECO's split at the same depth (V10) are in the flow at this
-  commit and have not yet been laid out to a final database together; with the same tree stage, run 31's frozen
-  build read 0.812 ns.
-- The route repair's and the ECO's rounds (review row V13), with a setup margin of 0.25 ns and detoured nets
-  held out of their timing repair, have not yet run to a final database. Without the hold, run 33's rounds on
-  one multiplier endpoint did not converge (−0.041, −0.046 and −0.040 ns extracted after +0.061, +0.103 and
-  +0.212 ns on the rounds' estimates).
+- `clk_core`'s register arrivals spread over 0.5 ns without the delayed group (`clock_targets`): 0.812 ns on
+  run 33's frozen database at this commit's flow (run 25: 0.959 ns), not yet read on its ECO database; the
+  last builds signed off, run 28's, read 1.031 and 1.468 ns.
+- Neither build of this commit's flow has a sign-off verdict yet (run 33 under way); the ECO's rounds with the
+  detoured nets held (review row V13) have one round recorded and no extraction of its result.
 - Power on the workload is over the 110 mW goal in both builds, after five means (the tree, synthesis clock
   gates, `repair_timing -recover_power`, area mapping and smaller early leaf buffers, the last three rejected or
   reverted). A carry-save first stage in the multipliers, an RTL change, is untried.
